@@ -1,0 +1,483 @@
+Trenton-DDSU interface
+======================
+
+The ``ddsu`` macro divides and takes square roots of DPD-encoded decimal64
+numbers. It takes operations from the decimal FPU on a valid/ready issue
+port and returns results on a valid/ready result port. A byte-wide register
+ring on its own clock loads the seed tables at boot, writes the control
+register and reads status. This page gives everything that can be seen at
+the ports, fully enough to build a testbench from.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 55
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.111 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``iss_valid``
+     - in
+     - 1
+     - ``clk``
+     - operation offered
+   * - ``iss_ready``
+     - out
+     - 1
+     - ``clk``
+     - unit accepts an operation in this cycle
+   * - ``iss_op_a``
+     - in
+     - 64
+     - ``clk``
+     - dividend or radicand, DPD decimal64
+   * - ``iss_op_b``
+     - in
+     - 64
+     - ``clk``
+     - divisor, ignored for square root
+   * - ``iss_sqrt``
+     - in
+     - 1
+     - ``clk``
+     - 1 selects the square root of ``iss_op_a``
+   * - ``iss_rm``
+     - in
+     - 3
+     - ``clk``
+     - rounding mode (table below)
+   * - ``iss_tag``
+     - in
+     - 6
+     - ``clk``
+     - returned with the result
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - result offered
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - consumer takes the result in this cycle
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - DPD decimal64 result, canonical
+   * - ``res_flags``
+     - out
+     - 5
+     - ``clk``
+     - {invalid, division by zero, overflow, underflow, inexact}, bit 4 first
+   * - ``res_tag``
+     - out
+     - 6
+     - ``clk``
+     - tag of the operation
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 5.0 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - byte on ``ring_in_data`` is part of a packet
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte from the previous core
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - byte on ``ring_out_data`` is part of a packet
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte to the next core
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``
+     - core-domain scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``
+     - core-domain scan chain outputs
+   * - ``ring_scan_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring-domain scan chain input
+   * - ``ring_scan_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring-domain scan chain output
+
+The scan ports exist in the RTL so that the RTL and the abstract have the
+same pins. In the RTL the scan outputs are driven low and the scan inputs
+are not read. The chains are stitched in the layout.
+
+Rounding modes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``iss_rm``
+     - mode
+   * - 0
+     - round to nearest, ties to even
+   * - 1
+     - toward zero
+   * - 2
+     - toward positive infinity
+   * - 3
+     - toward negative infinity
+   * - 4
+     - round to nearest, ties away from zero
+   * - 5, 6, 7
+     - reserved, rounded as 0
+
+Operations
+----------
+
+An operation is accepted at a rising edge of ``clk`` at which ``iss_valid``
+and ``iss_ready`` are both high. The port follows the usual valid/ready
+rules: ``iss_ready`` never depends on ``iss_valid`` in the same cycle, and
+the operands are sampled only at the accepting edge.
+
+A result is transferred at a rising edge at which ``res_valid`` and
+``res_ready`` are both high. Once ``res_valid`` is high it stays high, with
+``res_data``, ``res_flags`` and ``res_tag`` unchanged, until the transfer,
+unless ``rst_n`` falls. ``res_valid`` never depends on ``res_ready`` in the
+same cycle. Every accepted operation returns exactly one result, unless a
+core reset removes it (see Resets).
+
+Results
+~~~~~~~
+
+A divide returns ``iss_op_a / iss_op_b`` and a square root returns the
+square root of ``iss_op_a``, both correctly rounded to 16 digits in the mode
+that ``iss_rm`` gives. Results, flags, special values and exponents follow
+the General Decimal Arithmetic specification with precision 16, Emax 384,
+Emin -383 and clamping on, as the decimal64 format requires:
+
+* NaN operands propagate with their payload, signalling NaNs become quiet
+  and raise invalid. A NaN in ``iss_op_a`` wins over one in ``iss_op_b``.
+* 0/0, inf/inf and the square root of a number below zero give a quiet NaN
+  and raise invalid. A finite number over zero gives an infinity and raises
+  division by zero.
+* An exact result takes the exponent nearest to the preferred exponent,
+  which is the dividend's exponent minus the divisor's for a divide and
+  half the radicand's exponent, rounded toward negative infinity, for a
+  square root.
+* Overflow gives an infinity or the largest finite number as the rounding
+  mode requires, with overflow and inexact. A tiny inexact result raises
+  underflow and inexact and is rounded once, at the digit that the
+  subnormal exponent allows.
+* Non-canonical declets in an operand are decoded as the specification
+  says and results are always canonical.
+
+The one departure from the General Decimal Arithmetic specification is the
+square root's rounding. That specification rounds a square root half-even
+whatever the context's mode. The unit rounds it in the mode that
+``iss_rm`` gives, as IEEE 754-2008 requires. For example, the square root
+of 3 toward positive infinity is ``1.732050807568878``.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted from the accepting edge to the first cycle in which
+``res_valid`` is high for that operation, with ``res_ready`` held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - cycles
+   * - lone divide
+     - see doc/plan.rst, Schedule; at most 56
+   * - back-to-back divides, both slots iterating
+     - at most 28 between results, averaged over 64 or more
+   * - lone square root
+     - see doc/plan.rst, Schedule
+
+Special operands take the same path and latency as any other operation.
+
+Ordering
+~~~~~~~~
+
+The unit holds two operations in iteration at a time. Results leave in
+completion order, each with its tag, so a later operation can return before
+an earlier one (a divide accepted behind a square root, for example). When
+two operations complete in the same cycle, the one accepted first leaves
+first. ``iss_ready`` is low while both slots are held. A slot is released
+when its operation leaves the iteration, so under back-pressure the
+two-entry result buffer and the post-processing pipeline fill, both slots
+stay held and ``iss_ready`` stays low. No operation or result is ever
+dropped.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+is asserted asynchronously and released on its own clock through a
+two-flop synchronizer. The two are independent and may be asserted in any
+order and for any length, while the other domain keeps running.
+
+Core reset
+~~~~~~~~~~
+
+While ``rst_n`` is low, ``iss_ready`` and ``res_valid`` are low, from the
+moment ``rst_n`` falls and without waiting for a clock edge. A core reset
+empties both slots, the post-processing pipeline and the result buffer, so
+every operation accepted before it is lost and returns no result. The seed
+tables, the control register and the enable are kept, and a table transfer
+in progress completes.
+
+After ``rst_n`` rises, the first rising edge of ``clk`` at which ``rst_n``
+is high is edge 1. ``iss_ready`` rises after edge 2 (when the enable is
+set), so the first operation can be accepted at edge 3.
+
+Ring reset
+~~~~~~~~~~
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low, from the moment
+``ring_rst_n`` falls. A ring reset clears the ring node, the read-back
+register and the control register, so the enable falls. Operations in
+flight finish and their results are delivered, but ``iss_ready`` falls
+within four ``clk`` cycles of ``ring_rst_n`` falling, and no operation is
+accepted until a control write sets the enable again. The seed tables keep
+their contents. A table write in progress when ``ring_rst_n`` falls either
+writes its whole word or nothing; which of the two is free.
+
+After ``ring_rst_n`` rises, the node neither decodes nor forwards any byte
+until it has seen ``ring_in_valid`` low for one ``ring_clk`` cycle. A
+packet that is already under way when the node leaves reset is therefore
+ignored and not forwarded. The first packet that starts after that idle
+cycle is decoded and forwarded normally. A packet can start in the second
+``ring_clk`` cycle after the edge at which the node first samples
+``ring_rst_n`` high, if ``ring_in_valid`` was low in the first.
+
+The enable
+~~~~~~~~~~
+
+The enable is bit 0 of the control register, in the ring domain. It is
+passed into the core domain through a two-flop synchronizer that belongs
+to the ring's reset. ``iss_ready`` is high only while the synchronized
+enable is set, so ``iss_ready`` rises between 2 and 4 ``clk`` cycles after
+the ``ring_clk`` edge that stores a control write with bit 0 set. Clearing
+the enable stops acceptance in the same way. Operations already accepted
+finish.
+
+Ring
+----
+
+The ring carries one byte per ``ring_clk`` cycle, with ``ring_in_valid``
+high for every byte of a packet. Packets are separated by at least one
+cycle with ``ring_in_valid`` low. Each node registers ``ring_in_valid`` and
+``ring_in_data`` and drives them on ``ring_out_valid`` and
+``ring_out_data`` one cycle later. A node changes only the header of every
+packet (the hop count) and the data bytes of a read packet addressed to it.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:5
+     - opcode
+   * - 4
+     - broadcast
+   * - 3:0
+     - hop count
+
+A node acts on a packet whose hop count is 0 when it arrives, or on a
+broadcast table or control write whatever its hop count. It forwards every
+header with the hop count decremented by one modulo 16, and the broadcast
+bit and opcode unchanged.
+
+Packets
+~~~~~~~
+
+Multi-byte fields are sent most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - packet
+     - bytes
+     - action at the node
+   * - 1
+     - table write
+     - 11: header, address (2), word (8)
+     - writes the 64-bit word at the table address
+   * - 2
+     - control write
+     - 2: header, control
+     - stores the control byte (bit 0 is the enable, bits 7:1 are kept as written)
+   * - 3
+     - table read request
+     - 3: header, address (2)
+     - reads the table word into the read-back register
+   * - 4
+     - status read request
+     - 1: header
+     - copies the status word into the read-back register
+   * - 5
+     - read
+     - 10: header, flag byte, data (8)
+     - replaces the flag byte and the data with the read-back register
+   * - 0, 6, 7
+     - reserved
+     - any
+     - none, forwarded with the hop count decremented
+
+The table address is 10 bits in the low bits of its two bytes; the upper
+six bits are ignored. Read packets and read requests act only at hop count
+0, even with the broadcast bit set. The sender of a read packet fills the
+flag and data bytes with any value. The node returns a flag byte whose bit
+0 is 1 when the read-back register holds the answer to the latest request,
+and 0 otherwise; its other bits are 0.
+
+A packet whose ``ring_in_valid`` falls before the length that its opcode
+gives is discarded: it changes no table word, control register or
+read-back register, and starts no transfer. Its bytes are still forwarded
+as they arrived. Bytes beyond the stated length in a longer packet are
+forwarded unchanged and ignored.
+
+Status word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - enable, as seen in the core domain
+   * - 2:1
+     - slot 1 and slot 0 held
+   * - 3
+     - result buffer not empty
+   * - 4
+     - core domain in reset
+   * - 5
+     - transfer overrun, since the last ring reset
+   * - 63:6
+     - 0
+
+Table transfers
+~~~~~~~~~~~~~~~
+
+Table writes and table and status read requests are passed to the core
+domain as a held bundle qualified by a four-phase request and acknowledge.
+A transfer starts at the last byte of its packet. It completes within 10
+``ring_clk`` cycles at the nominal clocks, so table writes may be sent with
+one idle cycle between them. A transfer packet that arrives while the
+previous transfer is still in progress is ignored and sets the overrun bit
+of the status word.
+
+A read packet that starts 10 or more ``ring_clk`` cycles after the last
+byte of its request carries the requested word with flag bit 0 set. An
+earlier read packet may carry flag bit 0 clear, with undefined data. Each
+new request clears the flag until its own answer has arrived.
+
+Table
+~~~~~
+
+The table holds 1,024 words of 64 bits, of which the 900 at addresses 0 to
+899 are used. The word at address ``i`` serves operands whose three
+leading significant digits are ``100 + i``. Each word holds three 5-digit
+BCD fields, each read as ``0.ddddd``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - reciprocal of the divisor's significand
+   * - 39:20
+     - reciprocal square root, even exponent
+   * - 59:40
+     - reciprocal square root, odd exponent
+   * - 63:60
+     - 0
+
+The contents, the formula that gives them and the image ``model/seed_table.hex``
+are described in doc/plan.rst, Seed table. Results are correct only with
+that image loaded at every used address.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two operations complete in one cycle
+     - the one accepted first leaves first
+   * - seed read and ring table access in one cycle
+     - the seed read goes first; the ring access waits one cycle and still
+       completes within the transfer bound
+   * - ring table write to a word that an operation in flight reads
+     - an operation whose seed read comes after the write's cycle uses the
+       new word, one whose read came before uses the old; which of the two
+       applies to an operation accepted while the write is in flight is
+       free, so a table must not be changed under traffic that uses the
+       changed words
+   * - ring read during traffic
+     - answered within the transfer bound, with no effect on operations
+   * - core reset during a table transfer
+     - the transfer completes; the table and enable are kept
+   * - ring reset during a table transfer
+     - the word is written whole or not at all; which is free
+   * - packet cut by ``ring_in_valid`` falling or by a ring reset
+     - discarded, as above; the next whole packet acts normally
+   * - ``iss_valid`` held through a core reset
+     - nothing is accepted while ``rst_n`` is low; the first acceptance is
+       at edge 3 after release
+   * - ``res_ready`` low for any time
+     - results wait in the buffer; none is dropped or reordered

@@ -1,0 +1,235 @@
+Trenton-DDSU plan
+=================
+
+Trenton-DDSU is the decimal64 divide and square-root unit of a server core.
+It is one flat ASAP7 hard macro, ``ddsu``, closed at 900 MHz (1.111 ns) at
+the SS corner (0.63 V, 100 C), with about 50,000 standard cells and four
+``fakeram_256x64`` SRAMs that hold the seed tables. Each of the processor's
+eight cores has one instance. Division uses Goldschmidt iteration from a
+5-digit seed, and square root the same datapath with a reciprocal square
+root seed. doc/interface.rst specifies the ports. This page specifies the
+units, the number formats and their error bounds, the schedule, and the
+floorplan, clocking, power and timing budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - module
+     - instance
+     - function
+   * - ``ddsu``
+     -
+     - top level, ``DIGITS_PER_PASS`` (2 to 6, set to 4)
+   * - ``ddsu_issue``
+     - ``u_issue``
+     - input register, slot allocation, ``iss_ready``
+   * - ``ddsu_unpack``
+     - ``u_unpack``
+     - declet decode, classification, special results, leading-zero count,
+       normalization, exponents, seed index
+   * - ``ddsu_seed``
+     - ``u_seed``
+     - seed index register, four ``ddsu_seed_ram``, output select register,
+       ring table port
+   * - ``ddsu_iter``
+     - ``u_iter``
+     - slot operands N, D, F, product resolve, factor, sequencing and
+       multiplier arbitration
+   * - ``ddsu_mul``
+     - ``u_iter.u_mul_num``, ``u_iter.u_mul_den``
+     - k digits per pass, 20-digit carry-save accumulator, one-cycle
+       accumulate loop
+   * - ``ddsu_rem``
+     - ``u_rem``
+     - exact low product digits, remainder sign and zero, correction
+   * - ``ddsu_pack``
+     - ``u_pack``
+     - rounding at the digit that the exponent allows, preferred exponent,
+       overflow, subnormal, clamp, DPD encode, flags, result buffer
+   * - ``ddsu_ring``
+     - ``u_ring``
+     - ring node, packet decode, control register, read-back register,
+       both ends of the table handshake
+   * - ``ddsu_sync``
+     -
+     - two-flop synchronizer
+   * - ``ddsu_reset_sync``
+     - ``u_core_reset``, ``u_ring_reset``
+     - reset synchronizer, asserted asynchronously
+   * - ``ddsu_clock_gate``
+     -
+     - ``ICGx*`` wrapper, SE on ``scan_en``
+   * - ``ddsu_seed_ram``
+     - ``u_seed.u_ram0`` to ``u_ram3``
+     - ``fakeram_256x64`` wrapper
+
+Resets
+~~~~~~
+
+Three reset signals run inside the macro. ``core_reset_n`` is ``rst_n``
+through ``u_core_reset`` and ``ring_reset_n`` is ``ring_rst_n`` through
+``u_ring_reset``. Both are asserted asynchronously and released on their
+clocks by two ``DFFASRHQNx1`` flops, which are the only registers left off
+the scan chains. ``table_reset_n`` is ``ring_reset_n`` carried into the
+``clk`` domain through a ``ddsu_sync``. It resets the ``clk`` end of the
+table handshake, the SRAM write and read-back path and the enable's
+synchronizer, so a core reset never cuts a table transfer or clears the
+enable. Every other register takes a synchronous reset, because the kit's
+scan flops have no asynchronous one. Datapath registers that are always
+written before they are read have no reset. ``core_reset_n`` gates
+``iss_ready`` and ``res_valid``, and ``ring_reset_n`` gates
+``ring_out_valid``, so no port transfers from the moment its reset pin
+falls.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All signals below are in the ``clk`` domain and registered at their
+source unless the table says otherwise. BCD fields hold one digit per
+nibble, most significant digit in the top nibble.
+
+.. list-table:: issue to unpack
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``acc_valid``
+     - 1
+     - an operation was accepted at the last edge
+   * - ``acc_slot``
+     - 1
+     - slot allocated to it
+   * - ``acc_op_a``, ``acc_op_b``
+     - 64
+     - operands as accepted
+   * - ``acc_sqrt``, ``acc_rm``, ``acc_tag``
+     - 1, 3, 6
+     - as accepted
+
+.. list-table:: unpack to iteration, and to the seed unit
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``unp_valid``
+     - 1
+     - record valid, two cycles after ``acc_valid``
+   * - ``unp_slot``
+     - 1
+     - slot
+   * - ``unp_sqrt``, ``unp_rm``, ``unp_tag``
+     - 1, 3, 6
+     - operation, rounding mode with 5 to 7 already mapped to 0, tag
+   * - ``unp_sign``
+     - 1
+     - sign of a finite result
+   * - ``unp_special``
+     - 1
+     - the result is fixed without iteration (NaN, infinity, zero
+       operand or result, invalid, division by zero)
+   * - ``unp_special_data``, ``unp_special_flags``
+     - 64, 5
+     - that result, DPD, and its flags
+   * - ``unp_num``
+     - 80
+     - 20 BCD digits, value ``num x 10^-18``: the numerator. Divide: the
+       dividend's significand ``ma`` in [1, 10), times 10 where ``ma < mb``.
+       Square root: ``x`` = ``m``, or ``10 m`` for an odd exponent
+   * - ``unp_den``
+     - 80
+     - 20 BCD digits, value ``den x 10^-18``: the divisor's significand
+       ``mb`` in [1, 10), or ``x`` again for a square root
+   * - ``unp_exp``
+     - 12
+     - signed: the result is ``q x 10^unp_exp`` with ``q`` in [1, 10)
+   * - ``unp_pref_exp``
+     - 12
+     - signed: the preferred exponent, as the exponent of the last
+       coefficient digit
+   * - ``unp_seed_index``
+     - 10
+     - the three leading digits of ``mb`` (or of ``m`` for a square root)
+       less 100, 0 to 899
+   * - ``unp_seed_field``
+     - 2
+     - 0 reciprocal, 1 reciprocal square root for an even exponent, 2 for
+       an odd one
+
+For a special operation ``unp_num`` and ``unp_den`` both hold 1.0 and the
+index 0, so it iterates like any other and its result is replaced in the
+pack unit.
+
+.. list-table:: seed unit to iteration
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``seed_valid``
+     - 1
+     - exactly three cycles after ``unp_valid``
+   * - ``seed_slot``
+     - 1
+     - ``unp_slot`` of that request
+   * - ``seed_value``
+     - 20
+     - 5 BCD digits, value ``seed x 10^-5``
+
+.. list-table:: iteration to issue
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``slot_release``
+     - 2
+     - one-cycle pulse per slot: the slot's multiply-back has ended and its
+       record has entered ``u_rem``
+
+.. list-table:: remainder unit to pack unit
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``rnd_valid``, ``rnd_ready``
+     - 1, 1
+     - record offered, and taken when both are high (``rnd_ready`` from
+       pack)
+   * - ``rnd_sqrt``, ``rnd_rm``, ``rnd_tag``, ``rnd_sign``
+     - 1, 3, 6, 1
+     - carried from unpack
+   * - ``rnd_special``, ``rnd_special_data``, ``rnd_special_flags``
+     - 1, 64, 5
+     - carried from unpack
+   * - ``rnd_coeff``
+     - 68
+     - 17 BCD digits, ``T x 10^16``: the true result truncated to 17
+       digits, in [1, 10)
+   * - ``rnd_sticky``
+     - 1
+     - the true result is above ``T``
+   * - ``rnd_exp``, ``rnd_pref_exp``
+     - 12, 12
+     - carried from unpack
+
+Core status to the ring unit is ``slot_held[1:0]``, ``result_pending``
+and ``core_reset_n``, unregistered, sampled in the ``clk`` domain when a
+status request arrives. The ring unit gives ``unit_enable`` to issue.
+
+.. include:: plan/numerics.rst
+
+.. include:: plan/schedule.rst
+
+.. include:: plan/physical.rst
