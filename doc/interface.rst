@@ -198,7 +198,9 @@ the General Decimal Arithmetic specification with precision 16, Emax 384,
 Emin -383 and clamping on, as the decimal64 format requires:
 
 * NaN operands propagate with their payload, signalling NaNs become quiet
-  and raise invalid. A NaN in ``iss_op_a`` wins over one in ``iss_op_b``.
+  and raise invalid. A signalling NaN in either operand wins over a quiet
+  one, and between two NaNs of the same kind the one in ``iss_op_a`` wins.
+  The NaN of an invalid operation is positive with a zero payload.
 * 0/0, inf/inf and the square root of a number below zero give a quiet NaN
   and raise invalid. A finite number over zero gives an infinity and raises
   division by zero.
@@ -209,7 +211,11 @@ Emin -383 and clamping on, as the decimal64 format requires:
 * Overflow gives an infinity or the largest finite number as the rounding
   mode requires, with overflow and inexact. A tiny inexact result raises
   underflow and inexact and is rounded once, at the digit that the
-  subnormal exponent allows.
+  subnormal exponent allows. Tininess is detected before rounding, so a
+  result that rounds up to 1E-383 still raises underflow.
+* A finite number over an infinity gives a zero with exponent -398, and a
+  zero dividend gives a zero whose exponent is the preferred one, clamped
+  into range without a flag.
 * Non-canonical declets in an operand are decoded as the specification
   says and results are always canonical.
 

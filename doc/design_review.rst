@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each failing case below was worked through the
+plan step by step, and the plan was changed as the fix column says. The
+last column names the test or run that covers the case now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 6/3 with every product truncated leaves N3 = 2 - 1e-19, so the
+       17-digit truncation is one unit short and the result came out
+       inexact as 2.000000000000000. Overshoot also occurs
+       (3.236360995016268 / 1.078786998338756 = 3).
+     - high
+     - q is N3 rounded to 17 digits, which is T or T + 1 while
+       |N3 - N/D| stays below half a unit of digit 17. The remainder of
+       the multiply-back corrects q down by one where it is negative and
+       sets sticky where it is not zero. doc/plan.rst, Numerics, proves
+       the bound over every table interval.
+     - ``model/datapath.py`` sweep over the 900 intervals; bench run
+       ``test=exact`` (x/x in every interval, b*m/b, 6/3, 1/8, powers of
+       two, perfect squares in five modes)
+   * - R2
+     - The square root of 3 toward positive infinity must give
+       1.732050807568878, but the General Decimal Arithmetic rules round
+       a square root half-even whatever the mode and give
+       1.732050807568877.
+     - high
+     - The unit and the model round the square root in the requested
+       mode. The model takes the integer square root of the scaled
+       coefficient with its remainder. doc/interface.rst names this as
+       the one departure from the rules.
+     - ``model/test_model.py``; bench run ``test=sqrt`` (2, 3, 5, 10 in
+       all modes, random radicands)
+   * - R3
+     - A core reset held during the table load leaves the ring end
+       waiting for an acknowledge that the reset core end never sends,
+       and every later table access is lost.
+     - high
+     - The core end of the handshake, the SRAM write and read-back path
+       and the enable synchronizer are reset by the ring reset carried
+       into the core clock, never by ``rst_n``. Held bundles have no
+       reset, the receiver captures in the first cycle it sees the
+       request, and each end waits for the other's line to be low after
+       its reset.
+     - bench run ``test=core_reset`` (reset at every core-cycle offset
+       across a write and a read, then the table read back)
+   * - R4
+     - A ring reset in bytes 2 to 5 of an 11-byte table write lets the
+       node take seed byte 8 as a header, which can set the enable or
+       corrupt an entry.
+     - high
+     - A node leaving reset neither decodes nor forwards until
+       ``ring_in_valid`` has been low for a cycle. A packet shorter than
+       its opcode's length is discarded.
+     - bench run ``test=ring_reset`` (reset at each byte offset of a
+       table write and a control write, whole packets after)
+   * - R5
+     - With synchronous resets behind a two-flop synchronizer,
+       ``iss_ready`` stayed high for two or three edges after ``rst_n``
+       fell, and the enable restarted at 0 after a core reset.
+     - medium
+     - Each reset synchronizer asserts asynchronously and its output
+       gates ``iss_ready``, ``res_valid`` and ``ring_out_valid``. The
+       enable is on the ring's reset. doc/interface.rst gives edge 3 as
+       the first acceptance after ``rst_n`` rises.
+     - bench run ``test=core_reset`` (``iss_valid`` held through reset,
+       acceptance checked at edge 3); four-state simulation after reset
+   * - R6
+     - A slot held until its result was taken gives an interval of at
+       least 28.5 cycles at a latency of 56, and the shared selects make
+       both multipliers one resource busy 22 passes a divide.
+     - high
+     - A slot is released when its multiply-back ends, and rounding and
+       pack run in their own pipeline into a two-entry result buffer.
+       ``model/schedule.py`` gives the lone latency and the loaded
+       interval, and a stage added at closure is accepted only where it
+       shows both bounds still met.
+     - ``model/schedule.py``; bench run ``test=workload``, figures
+       ``bench_divide_latency_cycles`` and
+       ``bench_divide_interval_cycles``
+   * - R7
+     - A hand-built trunk from the south-east pin left gated branches
+       unbalanced (84 ps of skew with 72 gates), and the platform's RVT
+       clock cells and clock wire resistance gave up to 480 ps of
+       insertion.
+     - medium
+     - The tree builder builds the whole tree from the ``clk`` pin,
+       gated branches included, with LVT clock cells and M5 clock wire
+       RC. Port registers are held within 30 ps of the mean arrival.
+     - ``scripts/clock_report.tcl`` after the tree at SS and FF;
+       sign-off figures ``clock_skew_ns`` and ``port_skew_ns``
