@@ -360,7 +360,7 @@ Multi-byte fields are sent most significant byte first.
    * - 2
      - control write
      - 2: header, control
-     - stores the control byte (bit 0 is the enable, bits 7:1 are kept as written)
+     - stores the control byte (bit 0 is the enable, bits 7:1 are ignored)
    * - 3
      - table read request
      - 3: header, address (2)
@@ -387,8 +387,9 @@ and 0 otherwise; its other bits are 0.
 
 A packet whose ``ring_in_valid`` falls before the length that its opcode
 gives is discarded: it changes no table word, control register or
-read-back register, and starts no transfer. Its bytes are still forwarded
-as they arrived. Bytes beyond the stated length in a longer packet are
+read-back register, and starts no transfer. Its bytes are still forwarded,
+with the hop count decremented and, in a read packet addressed to the node,
+the bytes before the cut replaced. Bytes beyond the stated length in a longer packet are
 forwarded unchanged and ignored.
 
 Status word
@@ -419,9 +420,11 @@ Table writes and table and status read requests are passed to the core
 domain as a held bundle qualified by a four-phase request and acknowledge.
 A transfer starts at the last byte of its packet. It completes within 10
 ``ring_clk`` cycles at the nominal clocks, so table writes may be sent with
-one idle cycle between them. A transfer packet that arrives while the
-previous transfer is still in progress is ignored and sets the overrun bit
-of the status word.
+one idle cycle between them. A transfer packet whose last byte arrives
+within 10 ``ring_clk`` cycles of the previous transfer's last byte may be
+ignored, and then sets the overrun bit of the status word. A request
+ignored in this way clears the read-back flag, which stays clear until the
+answer to a later request arrives.
 
 A read packet that starts 10 or more ``ring_clk`` cycles after the last
 byte of its request carries the requested word with flag bit 0 set. An
@@ -466,8 +469,9 @@ Requests that meet
    * - two operations complete in one cycle
      - the one accepted first leaves first
    * - seed read and ring table access in one cycle
-     - the seed read goes first; the ring access waits one cycle and still
-       completes within the transfer bound
+     - the seed read goes first; the ring access waits while seed reads use
+       the SRAMs, at most two cycles, and still completes within the
+       transfer bound
    * - ring table write to a word that an operation in flight reads
      - an operation whose seed read comes after the write's cycle uses the
        new word, one whose read came before uses the old; which of the two

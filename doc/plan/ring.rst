@@ -1,0 +1,280 @@
+Ring node and table transfers
+-----------------------------
+
+``ddsu_ring`` is the macro's node on the byte-wide register ring. Its
+``ring_clk`` half decodes packets, forwards every byte one cycle after it
+arrives, holds the control and read-back registers, and starts table
+transfers. Its ``clk`` half answers status requests and passes table
+accesses to ``ddsu_seed``, which owns the four SRAMs. The two halves meet in
+a four-phase request and acknowledge with held bundles, each line crossing
+through a ``ddsu_sync``.
+
+Packet decode
+~~~~~~~~~~~~~
+
+The node registers ``ring_in_valid`` and ``ring_in_data`` once, so the
+header decrement and the read packet's data replacement sit between the
+input pins and the output register. A byte is a header when
+``ring_in_valid`` is high and was low in the cycle before. Only a packet
+that began with such a header is decoded and forwarded, which gives the
+rule that a node leaving reset waits for an idle cycle. The register that
+holds the previous cycle's valid has no reset, so it samples the ring
+during reset as well, and a header in the second cycle after the
+synchronizer first samples ``ring_rst_n`` high is recognised.
+
+A byte counter gives each byte's position in the packet, saturating at 15.
+An action takes place at the edge that samples the last byte of its
+opcode's length, so a packet whose valid falls earlier never reaches it and
+is discarded without further logic.
+
+.. list-table:: ring domain registers
+   :header-rows: 1
+   :widths: 25 10 15 50
+
+   * - register
+     - width
+     - reset
+     - function
+   * - ``previous_valid``
+     - 1
+     - none
+     - ``ring_in_valid`` of the last cycle
+   * - ``packet_active``, ``packet_act``, ``packet_opcode``, ``byte_index``
+     - 1, 1, 3, 4
+     - ``ring_reset_n``
+     - packet under decode, node acts on it, its opcode, position of the
+       next byte
+   * - ``packet_address``, ``packet_word``
+     - 10, 56
+     - none
+     - address and word bytes as they arrive
+   * - ``enable``
+     - 1
+     - ``ring_reset_n``
+     - bit 0 of the last control write
+   * - ``request``
+     - 1
+     - ``ring_reset_n``
+     - handshake request
+   * - ``transfer_write``, ``transfer_status``, ``transfer_address``, ``transfer_data``
+     - 1, 1, 10, 64
+     - none
+     - request bundle, loaded when a transfer starts
+   * - ``readback``, ``readback_valid``
+     - 64, 1
+     - ``ring_reset_n``
+     - read-back register and its flag
+   * - ``request_lost``
+     - 1
+     - ``ring_reset_n``
+     - the latest request was lost to an overrun
+   * - ``overrun``
+     - 1
+     - ``ring_reset_n``
+     - status bit 5
+   * - ``out_valid``, ``out_data``
+     - 1, 8
+     - ``ring_reset_n``, none
+     - output register
+
+``ring_out_valid`` is ``out_valid`` ANDed with ``ring_reset_n`` after the
+register, so it falls as soon as ``ring_rst_n`` falls.
+
+Control bits 7:1 have no function and are not stored. The flag byte of a
+read packet is taken from ``readback_valid`` as byte 1 passes, and the data
+bytes from ``readback`` as bytes 2 to 9 pass.
+
+Table handshake
+~~~~~~~~~~~~~~~
+
+A transfer starts at the last byte of a table write, a table read request
+or a status request addressed to the node, provided ``request`` and the
+synchronized acknowledge are both low. The node then loads the request
+bundle and raises ``request`` at the same edge. A transfer packet whose
+last byte comes while either line is high is ignored and sets ``overrun``.
+
+The ``clk`` half sees ``request`` through ``u_request_sync``. In the first
+cycle that it is high, with ``acknowledge`` low and no table access under
+way, the bundle is captured into ``table_write``, ``table_address`` and
+``table_write_data``. A status request is answered at that edge: the status
+word is loaded into ``answer`` and ``acknowledge`` rises. A table access
+raises ``table_request`` for one cycle and waits for ``table_done``, which
+loads the read word into ``answer`` and raises ``acknowledge``.
+``acknowledge`` falls once the synchronized request is low.
+
+The ring half sees ``acknowledge`` through ``u_acknowledge_sync``. In the
+first cycle that it is high, the answer is loaded into the read-back
+register and ``request`` falls. The status word's bit 5 is inserted there
+from ``overrun``. Each bundle is stable from before its line rises until
+the other end has seen the line, so neither bundle needs a reset or a
+synchronizer.
+
+Each table or status request clears ``readback_valid``, and the answer
+sets it again. A request lost to an overrun also clears it and sets
+``request_lost``, which stops the answer to the request before it from
+setting the flag, because the register would not hold the answer to the
+latest request.
+
+.. list-table:: ring table port (``clk`` domain, ``ddsu_ring`` to ``ddsu_seed``)
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - signal
+     - width
+     - meaning
+   * - ``table_request``
+     - 1
+     - one-cycle pulse: access the word at ``table_address``
+   * - ``table_write``
+     - 1
+     - the access writes ``table_write_data``
+   * - ``table_address``
+     - 10
+     - table address, held until the next request
+   * - ``table_write_data``
+     - 64
+     - word to write, held until the next request
+   * - ``table_done``
+     - 1
+     - one-cycle pulse from ``ddsu_seed``: the access has been made
+   * - ``table_read_data``
+     - 64
+     - from ``ddsu_seed``: the word read, valid with ``table_done`` of a read
+
+Seed unit
+~~~~~~~~~
+
+``ddsu_seed`` registers ``unp_seed_index`` with the slot and field. In the
+next cycle the index register addresses the SRAM given by ``index[9:8]``,
+in the cycle after that ``rd_out`` is selected by SRAM and field, and the
+output select register drives ``seed_valid``, ``seed_slot`` and
+``seed_value`` three cycles after ``unp_valid``.
+
+A ring access uses the SRAMs in a cycle in which the index register holds
+no valid lookup. A request that meets a lookup is kept in
+``table_pending`` and made in the next free cycle. The two slots allow at
+most two seed reads in consecutive cycles, so a ring access waits at most
+two cycles. The word read is captured in the cycle after the access, and
+``table_done`` follows in the cycle after that. The SRAM output is
+undefined after a cycle without a read, so the output registers load only
+after a read.
+
+The lookup valid bits are reset by ``core_reset_n``. ``table_pending`` and
+the two registers that track a ring access are reset by
+``table_reset_n``.
+
+Transfer bound
+~~~~~~~~~~~~~~
+
+The bound is derived at the nominal clocks, 1.111 ns for ``clk`` and
+5.0 ns for ``ring_clk``. Each crossing is taken as the first edge after
+the line changes plus one further edge for a first flop that resolves late,
+and the ring access as waiting two cycles for seed reads. Cycle counts are
+ring edges after R0, the edge that samples the last byte of the packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 27 28
+
+   * - step
+     - nominal
+     - worst
+   * - ``request`` rises
+     - R0
+     - R0
+   * - synchronized request high (two ``clk`` edges, three if late)
+     - R0 + 2.22 ns
+     - R0 + 3.33 ns
+   * - capture, SRAM access, read capture, ``table_done``, ``acknowledge``
+       (five ``clk`` edges, seven with two seed reads)
+     - R0 + 6.67 ns
+     - R0 + 10.0 ns
+   * - read-back loaded and ``request`` falls (third ring edge after
+       ``acknowledge`` is first sampled, fourth if late)
+     - R4
+     - R6
+   * - ``acknowledge`` falls (three ``clk`` edges, four if late)
+     - R4 + 3.33 ns
+     - R6 + 4.44 ns
+   * - synchronized acknowledge low, a new transfer can start
+     - R7
+     - R10
+
+The worst case needs the falling ``acknowledge`` to reach the ring
+synchronizer 0.56 ns before R7, less its clock-to-output and setup times.
+A new transfer can therefore start at the tenth ring edge after the last
+byte of the previous one, and table writes sent with one idle cycle
+between them (12 cycles apart) never overrun. The read-back register is
+loaded by R6, so a read packet whose header comes at R10 carries the
+answer with the flag set.
+
+Enable
+~~~~~~
+
+``enable`` passes into ``clk`` through ``u_enable_sync``, which is reset by
+``table_reset_n``. ``unit_enable`` is its output ANDed with
+``table_reset_n``. It rises after the second ``clk`` edge that follows the
+``ring_clk`` edge storing the control write (the third if the first flop
+resolves late), and it falls with ``table_reset_n``, two or three ``clk``
+edges after ``ring_rst_n`` falls. One register in the issue unit then
+meets the stated rise of ``iss_ready`` between 2 and 4 cycles after the
+write and its fall within four cycles of the ring reset.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - source
+     - resets here
+   * - ``ring_reset_n``
+     - ``u_ring_reset`` (``ddsu_reset_sync`` on ``ring_clk``)
+     - ring half of the node, ``u_acknowledge_sync``, gates
+       ``ring_out_valid``
+   * - ``table_reset_n``
+     - ``u_table_reset`` (``ddsu_sync`` on ``clk`` of ``ring_reset_n``)
+     - ``clk`` half of the node, ``u_request_sync``, ``u_enable_sync``,
+       the ring access path of ``ddsu_seed``
+   * - ``core_reset_n``
+     - ``u_core_reset`` (``ddsu_reset_sync`` on ``clk``)
+     - lookup valid bits of ``ddsu_seed``, read as status bit 4
+
+A core reset reaches neither half of the handshake nor the enable, so a
+transfer under way completes and the enable is kept. A status request made
+during a core reset reports bit 4 set.
+
+A ring reset resets both halves, the ring half at once and the ``clk``
+half two or three ``clk`` edges later, and both stay in reset until two
+``clk`` edges after ``ring_reset_n`` rises. ``request`` is cleared at the
+first ``ring_clk`` edge of the reset, at least one ring period before the
+``clk`` half leaves reset, so the ``clk`` half never finds a stale request,
+and ``acknowledge`` is cleared within four ``clk`` cycles, before the ring
+half leaves reset. Each end therefore finds the other's line low when it
+starts again. An SRAM write is a single cycle, so a table write cut by a
+ring reset writes the whole word or nothing.
+
+A packet cut by a ring reset of this node loses its tail, because the node
+waits for an idle cycle. A node downstream sees the packet's valid fall
+and discards it.
+
+Unit test
+~~~~~~~~~
+
+``tests/units/ring_tb.sv`` drives the ring and the lookup port of a
+``ddsu_ring`` and ``ddsu_seed`` pair, wired with the three reset
+synchronizers as in the top level, at the nominal clocks. It checks table
+writes and reads at both ends of every SRAM, a read packet at exactly the
+transfer bound and one too early, status words, the enable's timing,
+broadcast and addressed packets, the hop count and one-cycle forwarding of
+every byte, packets cut by a falling valid after each byte, a ring reset at
+each byte offset of a table write and of a control write with whole
+packets behind it, a ring reset at each of 13 ring cycles after a table
+write's last byte, a core reset at every ``clk`` offset from 0 to 60 after
+a table write's and a table read's request rises, and seed reads that meet
+ring accesses. Every transfer is timed against the bound, and the longest
+seen was 7 ring cycles. It runs in the simulator from the kit's cell models
+and in Verilator, which needs ``tests/units/ring_cells.v`` in place of the
+kit's model of the reset synchronizer's flop.
