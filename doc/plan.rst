@@ -228,8 +228,16 @@ Core status to the ring unit is ``slot_held[1:0]``, ``result_pending``
 and ``core_reset_n``, unregistered, sampled in the ``clk`` domain when a
 status request arrives. The ring unit gives ``unit_enable`` to issue.
 
+.. include:: plan/model.rst
+
 .. include:: plan/numerics.rst
 
 .. include:: plan/schedule.rst
 
+.. include:: plan/edges.rst
+
+.. include:: plan/ring.rst
+
 .. include:: plan/physical.rst
+
+.. include:: plan/clocking.rst

@@ -1,0 +1,344 @@
+Numerics
+--------
+
+The iteration works on BCD digit vectors of fixed width. Every product is
+formed by ``ddsu_mul`` from a stationary 20-digit multiplicand and a
+multiplier read from the slot's digit register, ``k`` digits
+(``DIGITS_PER_PASS``) a pass, least significant first. The accumulator
+keeps 20 digits in carry-save form and drops ``k`` digits a pass, so every
+product except the multiply-back is truncated. ``model/datapath.py`` models
+each of these registers and truncation points digit by digit, and the unit
+testbench checks the RTL against it.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Values are held as integers of 20 digits (``unp_num`` and ``unp_den`` as
+given by the unpack unit) scaled by a fixed power of ten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - quantity
+     - scale
+     - range and use
+   * - ``num``, ``x``
+     - 1e-18
+     - [1, 100): the dividend significand, times 10 where ``ma < mb``, or
+       the radicand ``m`` or ``10 m``
+   * - ``den``
+     - 1e-18
+     - [1, 10): the divisor significand, kept for the multiply-back
+   * - N
+     - 1e-18
+     - the numerator, converging to ``q`` in [1, 10). Two guard digits
+       below digit 17 of ``q``
+   * - D
+     - 1e-19
+     - the denominator, converging to 1. The divisor enters as ``10 den``,
+       and the radicand as ``10 x`` for an even exponent or ``x`` for an
+       odd one
+   * - F
+     - 1e-20
+     - the factor, 20 fraction digits and an integer digit of 0 or 1
+   * - q
+     - 1e-16
+     - 18 digits: N3 rounded to 17 digits, 10.0 at most
+   * - seed
+     - 1e-5
+     - 5 digits read as 0.ddddd
+
+The digit register of a slot holds the current multiplier string ``B``
+(``k P20`` digits and an integer bit, ``P20 = ceil(20/k)``). It is the seed
+``s x 10^(k P5)`` for the seed multiply (``P5 = ceil(5/k)`` passes), the
+seed square for the second square-root seed multiply, the factor
+``F x 10^(k P20)`` for a step, and ``q`` for the multiply-back. A product
+leaves the accumulator as ``M B / 10^(k P)`` truncated, so the scale of the
+multiplicand is kept.
+
+Multiplier
+~~~~~~~~~~
+
+Each multiplier digit ``d`` is split into ``a + b`` with ``a`` in
+{0, 1, 4, 5} and ``b`` in {0, 1, 2, 4} (for example 3 = 1 + 2, 8 = 4 + 4,
+9 = 5 + 4). The multiples 2M, 4M and 5M are formed from the multiplicand
+digit by digit without carry propagation. The select stage decodes the ``k``
+digits of a pass into one-hot selects (six bits a digit, plus the integer
+bit in the last pass of a step) and registers them, shared by both
+multipliers. The multiple stage adds the ``2k + 1`` selected digits of each
+column and registers the column sum as a units digit and a tens digit. The
+accumulate loop adds, per column, the accumulator sum digit, its carry, and
+the two registered digits of the multiple stage, then keeps the units and
+passes the tens one column up. Only this add and the ``k``-digit shift sit
+in the one-cycle loop.
+
+The multiple stage column is at most 9 (2k + 1) = 81 at ``k = 4``, so its
+tens digit is at most 8. A loop column is then at most 9 + c + 9 + 8, and
+by induction the loop carry ``c`` never exceeds 2 (3 at ``k = 6``), which
+fits the two one-bit carry vectors of the accumulator.
+
+Each pass drops the units of its ``k`` low columns and the tens of the
+lowest ``k - 1``. A truncated product is therefore ``M B / 10^(kP) - t``
+with 0 <= t < c_k units of its last digit, where
+c_k = 1 + 2 (10^k - 10) / (9 (10^k - 1)) = 1.2220 at ``k = 4``. The resolve
+adds the sum and carry vectors with a prefix carry network. It adds 50
+units of 1e-18 (half a unit of digit 17) in the last step, so that ``q`` is
+N3 rounded to 17 digits.
+
+Seed table
+~~~~~~~~~~
+
+The word at address ``i`` serves significands in [(100 + i)/100,
+(101 + i)/100). Its three fields are the values at the interval midpoint
+``c = (100.5 + i)/100``, rounded half-even to five digits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - 1 / c
+   * - 39:20
+     - 1 / sqrt(c), for an even exponent
+   * - 59:40
+     - 1 / sqrt(10 c), for an odd exponent
+   * - 63:60
+     - 0
+
+Each field is five BCD digits read as 0.ddddd. Addresses 900 to 1023 hold
+0. The midpoint is the minimax choice for the relative error of ``m s`` and
+of ``x s^2`` over the interval. ``model/seed_table.py`` writes the image
+``model/seed_table.hex`` (1,024 lines of 16 hex digits).
+
+Iteration
+~~~~~~~~~
+
+Division uses N = num s, D = 10 den s, then three steps with
+F = 2 - D, N' = N F, D' = D F. The factor is the ten's complement of D,
+formed exactly. Steps 1 and 2 use it chopped to 8 and 12 fraction digits
+(passes 3 to 4 and 2 to 4 at ``k = 4``), because the error of a factor only
+slows the convergence and does not disturb N/D. Step 3 uses all of it and
+forms N3 only.
+
+Square root uses N = x Y and D = x Y^2, where Y * Y is formed exactly on
+the denominator multiplier while the numerator multiplier forms x Y, and
+x Y^2 follows from it in ``ceil(10/k)`` passes. Each step forms
+F = (3 - D)/2 as five times the ten's complement of D, one digit finer,
+then N' = N F and D F together, then D' = (D F) F on the denominator
+multiplier alone. Steps 1 and 2 chop F as for division.
+
+Error bound
+~~~~~~~~~~~
+
+The remainder check needs abs(N3 - exact) < 0.5e-16, half a unit of digit 17.
+Then N3 + 0.5e-16 lies strictly between the exact result and the exact
+result plus 1e-16, so ``q`` is the true truncation ``T`` or ``T + 1``. The
+bound is proved for each of the 900 table intervals by interval arithmetic
+on exact rationals (square roots are taken to 80 digits with a relative
+margin of 1e-60). Let u_N = 1e-18, u_D = 1e-19, ``c = c_k``, and [lo, hi)
+the interval.
+
+Division. Write e_j = 1 - D_j and h_j = N_j - q D_j with q = num/den < 10.
+After the seed multiply e_0 lies in [1 - hi s, 1 - lo s + c u_D] and
+abs(h_0) < max(c u_N, q c u_D). With F'_j = 2 - D_j - d_j, where
+0 <= d_j < 1e-8, 1e-12 and 0 for steps 1, 2 and 3:
+
+* D_(j+1) = D_j F'_j - t gives e_(j+1) = e_j^2 + D_j d_j + t, with
+  0 <= t < c u_D.
+* N_(j+1) = N_j F'_j - t' gives h_(j+1) = h_j F'_j + q t - t', so
+  abs(h_(j+1)) < abs(h_j) max F' + max(c u_N, q c u_D).
+* N3 - q = -q e_2^2 + h_2 F_3 - t', so
+  abs(N3 - q) < 10 max e_2^2 + max abs(h_2) max F_3 + c u_N.
+
+Square root. Write N_j = sqrt(x D_j) (1 + r_j) and q = sqrt(x), which lies
+in [sqrt(lo), sqrt(hi)] (times 10 for odd exponents). After the seed
+multiplies abs(r_0) < c u_N / min N_0 + 1.001 c u_D / (2 min D_0). For a step
+with F' = (3 - D)/2 - d and the truncations t_1 of D F' and t_2 of
+(D F') F':
+
+* e' = 1 - D' lies in [-abs(e)^3/4, 3/4 e^2 + abs(e)^3/4 + 2 D F d + c u_D (F' + 1)].
+* with s = c u_D (F' + 1) / (D F'^2),
+  abs(r') < (1 + abs(r))(1 + 1.001 s/2) - 1 + c u_N / sqrt(x D').
+* N3 = q g(e_2) (1 + r_2) - t' with g(e) = sqrt(1 - e)(1 + e/2) in
+  [1 - 3/8 e^2 - abs(e)^3/4, 1], so
+  abs(N3 - q) < max q (3/8 e_2^2 + abs(e_2)^3/4) + max q abs(r_2) max F_3 + c u_N.
+
+``python3 model/datapath.py bound`` evaluates these for every interval and
+exits non-zero when any bound reaches 0.5e-16. At ``k = 4`` it gives:
+
+.. code-block:: text
+
+   truncation per multiply < 1.2220 units of the last kept digit (carry <= 2)
+   divide     worst interval   0: e2 in [0.000e+00, 6.166e-10], |N3 - exact| < 8.696e-18 = 0.174 of half a unit
+   sqrt even  worst interval 899: e2 in [-2.771e-21, 2.037e-12], |N3 - exact| < 5.883e-18 = 0.118 of half a unit
+   sqrt odd   worst interval 899: e2 in [-6.107e-21, 2.063e-12], |N3 - exact| < 7.975e-18 = 0.159 of half a unit
+   bound holds over all 900 intervals
+
+The bound also holds at ``k`` = 2, 3, 5 and 6 (``-k N``), with at most
+0.183 of half a unit. With the reciprocal at address 417 replaced by
+0.50000 (``--corrupt 417=50000``) the check reports
+``BOUND FAILS: divide interval 417`` and exits with 1.
+
+Sweep
+~~~~~
+
+``python3 model/datapath.py sweep`` runs the digit model over every
+interval: both ends and the midpoint of each interval as divisor and as
+radicand (with four dividends each), eight random divisors and radicands
+an interval, x/x and b m/b for m = 1 to 9 in every interval, 6/3, 1/8,
+powers of two and perfect squares. It compares ``T`` and the sticky bit
+with exact integer arithmetic and counts how often ``q`` is ``T + 1``. At
+``k = 4``:
+
+.. code-block:: text
+
+   divide interval ends       10800 cases  q=T      6958  q=T+1     3842  exact    2847  max|N3-x| 5.267e-18  failures 0
+   divide random               7200 cases  q=T      3683  q=T+1     3517  exact       0  max|N3-x| 3.594e-18  failures 0
+   divide exact                4085 cases  q=T      4052  q=T+1       33  exact    4026  max|N3-x| 6.000e-18  failures 0
+   sqrt interval ends          5400 cases  q=T      2781  q=T+1     2619  exact      35  max|N3-x| 3.367e-18  failures 0
+   sqrt random                 7200 cases  q=T      3632  q=T+1     3568  exact       0  max|N3-x| 3.547e-18  failures 0
+   sqrt perfect squares       28578 cases  q=T     21526  q=T+1     7052  exact   14292  max|N3-x| 2.777e-18  failures 0
+   sweep passes
+
+No case gives ``q`` outside {T, T + 1}, and the largest error of N3 stays
+below 7e-18, an order of magnitude inside half a unit. With the corrupted
+seed above the sweep stops on the model's own range check
+(``SWEEP FAILS``) and exits with 1. Many exact
+quotients give ``q = T`` with N3 just below the quotient, and some give
+``q = T + 1`` with N3 just above it, so both corrections are needed.
+
+Remainder check
+~~~~~~~~~~~~~~~
+
+The multiply-back forms ``q D`` on the denominator multiplier: ``q`` times
+``den`` for a divide and ``q`` times ``q`` for a square root, in ``P20``
+passes with nothing chopped. The digits that each pass shifts out are
+added by a ``k``-digit adder with a carry kept from pass to pass, giving
+the exact low 20 digits of the product in ``product_low``. With ``Q`` and
+the operands as integers, the remainder is
+
+* divide: R = num x 10^16 - Q den, abs(R) < den x 1e-16 x 10^34 < 1e19
+* square root: R = x x 10^14 - Q^2, abs(R) < 2e17
+
+so its low 20 digits decide it. ``ddsu_rem`` subtracts the low product
+from the matching low digits of the operand (the last 4 digits of ``num``
+or the last 6 of ``x``, shifted up) modulo 1e20. A top digit of 5 or more
+means R < 0, which gives ``T = q - 1`` and sticky. Equal digits mean
+R = 0, so ``T = q`` and the result is exact. Otherwise ``T = q`` with
+sticky. ``q = 10.0`` is only possible with R < 0, so ``rnd_coeff`` always
+holds 17 digits.
+
+Column registers
+~~~~~~~~~~~~~~~~
+
+Every register below is a vector of whole digits, digit 0 least
+significant. Digit ``i`` of each is placed in column ``i``. The registers
+of ``ddsu_mul`` exist in both ``u_iter.u_mul_num`` and ``u_iter.u_mul_den``.
+The widths are for ``k = 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 10 28
+
+   * - module
+     - register
+     - bits a digit
+     - digits
+     - contents
+   * - ``ddsu_mul``
+     - ``multiplicand``
+     - 4
+     - 20
+     - stationary multiplicand
+   * - ``ddsu_mul``
+     - ``partial_sum``, ``partial_carry``
+     - 4
+     - 20
+     - multiple stage, columns ``k`` to ``k + 19``
+   * - ``ddsu_mul``
+     - ``partial_sum_low``
+     - 4
+     - k
+     - multiple stage, columns 0 to ``k - 1``
+   * - ``ddsu_mul``
+     - ``partial_carry_low``
+     - 4
+     - k - 1
+     - tens into columns 1 to ``k - 1``
+   * - ``ddsu_mul``
+     - ``accumulator_sum``
+     - 4
+     - 20
+     - accumulator
+   * - ``ddsu_mul``
+     - ``accumulator_carry_low``, ``accumulator_carry_high``
+     - 1
+     - 20
+     - accumulator carry, weights 1 and 2
+   * - ``ddsu_mul``
+     - ``drop_sum``
+     - 4
+     - k
+     - digits shifted out
+   * - ``ddsu_mul``
+     - ``drop_carry_low``, ``drop_carry_high``
+     - 1
+     - k - 1
+     - carries shifted out, into columns 1 to ``k - 1``
+   * - ``ddsu_iter``
+     - ``numerator_0``, ``numerator_1``
+     - 4
+     - 20
+     - N of slots 0 and 1
+   * - ``ddsu_iter``
+     - ``denominator_0``, ``denominator_1``
+     - 4
+     - 20
+     - D of slots 0 and 1
+   * - ``ddsu_iter``
+     - ``divisor_0``, ``divisor_1``
+     - 4
+     - 20
+     - ``den`` for the multiply-back
+   * - ``ddsu_iter``
+     - ``factor_0``, ``factor_1``
+     - 4
+     - k P20 (20)
+     - digit register: seed, seed square, F or ``q``
+   * - ``ddsu_iter``
+     - ``reference_0``, ``reference_1``
+     - 4
+     - 6
+     - low digits of ``num``
+   * - ``ddsu_rem``
+     - ``product_low``
+     - 4
+     - k P20 (20)
+     - exact low digits of ``q D``
+   * - ``ddsu_rem``
+     - ``a_quotient``
+     - 4
+     - 18
+     - ``q``
+   * - ``ddsu_rem``
+     - ``a_reference``
+     - 4
+     - 6
+     - low digits of ``num``
+   * - ``ddsu_rem``
+     - ``b_quotient``, ``b_quotient_less``
+     - 4
+     - 17
+     - ``q`` and ``q - 1``
+   * - ``ddsu_rem``
+     - ``rnd_coeff``
+     - 4
+     - 17
+     - ``T``
+
+The pass adder of ``ddsu_rem`` takes the ``k`` dropped digits from columns
+0 to ``k - 1`` and writes them into digits ``k P20 - k`` and up of
+``product_low``, which shifts them down by ``k`` digits a pass. That is
+the only bundle that crosses the columns.

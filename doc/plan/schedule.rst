@@ -1,0 +1,196 @@
+Schedule
+--------
+
+An operation holds one of the two slots from its acceptance until its
+multiply-back has issued its last pass. Both multipliers take their
+selects from one shared register, so they work as one resource that serves
+one multiply of one slot at a time. When both slots wait for it, the slot
+accepted first goes first. Compare, correction and pack follow in their
+own pipeline after the slot is released. ``model/schedule.py`` is a
+cycle model of this control path, register by register, and the RTL
+matches its cycle counts exactly. Cycle ``n`` below is the cycle that
+starts at rising edge ``n``, and an operation is accepted at edge 0.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - cycles
+     - work
+   * - ``ddsu_issue``
+     - 1
+     - input register, ``acc_valid`` in cycle 0
+   * - ``ddsu_unpack``
+     - 2
+     - ``unp_valid`` in cycle 2, taken into the slot at edge 3
+   * - ``ddsu_seed``
+     - 3
+     - ``seed_valid`` in cycle 5, written to the digit register at edge 6
+   * - ``ddsu_iter``
+     - per multiply P + 2
+     - select stage, multiple stage, accumulate loop (one pass a cycle),
+       then resolve
+   * - ``ddsu_rem``
+     - 3 after the last pass
+     - low product complete, remainder sign and zero, corrected ``T``
+   * - ``ddsu_pack``
+     - 3
+     - ``res_valid`` three cycles after ``rnd_valid`` and ``rnd_ready``
+
+A multiply of P passes granted at edge G loads the multiplicands and the
+first selects at edge G. Its passes leave the select stage at edges G to
+G + P - 1, the multiple stage one edge later and the accumulator two edges
+later. The resolve writes N, D or the digit register at edge G + P + 2,
+and the slot may be granted again in that cycle, for edge G + P + 3. The
+factor is formed in that same cycle from the resolved D and written to
+the digit register at edge G + P + 3, and a grant in that cycle takes its
+first selects straight from the factor logic. A new multiply may be
+granted for edge G + P whenever the select stage finishes an operation.
+
+A multiply-back granted at edge G pulses ``slot_release`` in cycle G + P.
+The issue unit frees the slot at the next edge, so a new operation can be
+accepted at edge G + P + 2. The low product is complete at edge G + P + 2,
+the remainder sign and zero are registered at G + P + 3, and ``rnd_valid``
+rises in cycle G + P + 4. A multiply-back is granted only while fewer than
+two records are in ``ddsu_rem``, so its three stages never overrun when
+``rnd_ready`` is held low.
+
+Operations
+~~~~~~~~~~
+
+With P5 = ceil(5/k), P10 = ceil(10/k) and P20 = ceil(20/k), a divide
+makes these multiplies in order. Steps 1 and 2 start at a later pass
+because their factors are chopped (see Numerics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 16 32
+
+   * - multiply
+     - multipliers
+     - passes at k = 4
+     - result
+   * - seed
+     - both
+     - 2 (0 to 1)
+     - N0, D0, then F1
+   * - step 1
+     - both
+     - 2 (3 to 4)
+     - N1, D1, then F2
+   * - step 2
+     - both
+     - 3 (2 to 4)
+     - N2, D2, then F3
+   * - step 3
+     - numerator
+     - 5 (0 to 4)
+     - ``q`` = N3 rounded
+   * - multiply-back
+     - denominator
+     - 5 (0 to 4)
+     - exact low digits of ``q den``
+
+A square root makes ten multiplies: the seed multiply (x Y and Y Y, 2
+passes), the seed square (x Y^2, 3 passes), then for steps 1 and 2 the
+pair N F with D F and (D F) F (2 and 2, then 3 and 3 passes), step 3
+(5 passes) and the multiply-back ``q q`` (5 passes). The multipliers are
+busy 17 passes for a divide and 30 for a square root.
+
+Lone operations
+~~~~~~~~~~~~~~~
+
+A lone divide at ``k = 4`` runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - accepted
+   * - 6
+     - seed written
+   * - 7, 11
+     - seed multiply granted, resolved
+   * - 12, 16
+     - step 1 granted, resolved
+   * - 17, 22
+     - step 2 granted, resolved
+   * - 23, 30
+     - step 3 granted, ``q`` written
+   * - 31
+     - multiply-back granted
+   * - 36
+     - ``slot_release`` (cycle 36)
+   * - 40
+     - ``rnd_valid``
+   * - 43
+     - ``res_valid``
+
+A lone divide therefore takes 43 cycles, 13 inside the bound of 56. A lone
+square root grants its multiplies at edges 7, 12, 18, 23, 28, 34, 40 and
+48, raises ``rnd_valid`` in cycle 57 and ``res_valid`` in cycle 60.
+
+Loaded traffic
+~~~~~~~~~~~~~~
+
+With operations offered back to back, both slots iterate at once and
+their multiplies interleave on the multipliers. The slot is held 38 cycles
+from acceptance to the next acceptance, so two slots could give one result
+every 19 cycles, and the 17 passes a divide take the rest through
+contention. The model gives the following, averaged over 120 results
+after the first 8. The mixed column alternates divides and square roots.
+
+.. code-block:: text
+
+   $ python3 model/schedule.py
+    k   lone divide     lone sqrt divide interval  mixed interval   sqrt interval
+    2            59            83           36.03           42.20           50.97  misses
+    3            49            69           26.97           31.69           37.88  meets 56 and 28
+    4            43            60           21.43           25.67           29.86  meets 56 and 28
+    5            40            56           19.48           23.33           27.41  meets 56 and 28
+    6            39            54           18.48           22.65           25.92  meets 56 and 28
+
+At ``k = 4`` back-to-back divides come out every 21.43 cycles against the
+bound of 28, and the sustained latency under that load is 48 cycles.
+At ``k = 2`` both bounds are missed, and ``k = 3`` meets them with one
+cycle of interval margin.
+
+Model and RTL
+~~~~~~~~~~~~~
+
+``python3 model/schedule.py --vectors FILE -k K`` replays the operations
+of a unit test vector file back to back, as the unit testbench
+(``tests/units/iter_tb.sv``) offers them, and prints the mean interval from
+the first to the last result and the latency of the last divide and square
+root. The simulator gave the same figures for every ``k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - k
+     - model
+     - simulation
+   * - lone divide, lone square root
+     - 2, 3, 4, 5, 6
+     - 59/83, 49/69, 43/60, 40/56, 39/54
+     - 59/83, 49/69, 43/60, 40/56, 39/54
+   * - 3,000 mixed operations (``tests/units/iter_vectors.hex``), mean
+       interval
+     - 2, 3, 4, 5, 6
+     - 42.27, 31.69, 25.55, 23.30, 22.40
+     - 42.27, 31.69, 25.55, 23.30, 22.40
+   * - 400 divides back to back, mean interval
+     - 4, 6
+     - 21.47, 18.48
+     - 21.47, 18.48
+
+Under back-pressure (``rnd_ready`` low 40% or 60% of cycles) the mean
+interval of the mixed traffic did not change, because the remainder
+stages and the slot release absorb the stalls.
