@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"slice_check: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+parser = argparse.ArgumentParser(description="judge the slice report of a routed database")
+parser.add_argument("report", help="the slice script's report")
+parser.add_argument("--limit", type=float, default=2.0, help="um from the assigned site")
+parser.add_argument("--columns", type=int, default=20)
+args = parser.parse_args()
+
+try:
+    with open(args.report) as handle:
+        lines = handle.read().splitlines()
+except OSError as error:
+    fail(str(error))
+
+# column boxes, then registers, then the count
+boxes = {}
+registers = []
+count = None
+section = None
+for line in lines:
+    if match := re.match(r"registers (\d+), worst distance", line):
+        count = int(match.group(1))
+    elif line.startswith("column"):
+        section = "columns"
+    elif line.startswith("register"):
+        section = "registers"
+    elif section == "columns" and line.strip():
+        fields = line.split()
+        if len(fields) != 5:
+            fail(f"column line not understood: {line}")
+        boxes[int(fields[0])] = [float(v) for v in fields[1:]]
+    elif section == "registers" and line.strip():
+        match = re.match(r"(\S+)\s+(\d+)\s+(\d+)\s+(missing|[\d.]+)$", line)
+        if not match:
+            fail(f"register line not understood: {line}")
+        name, band, column, distance = match.groups()
+        registers.append((name, int(column), None if distance == "missing" else float(distance)))
+
+if count is None or not boxes or not registers:
+    fail("report lacks the column table, the register table or the count")
+if count != len(registers):
+    fail(f"report counts {count} registers but lists {len(registers)}")
+
+missing = [name for name, _, distance in registers if distance is None]
+far = [(name, distance) for name, _, distance in registers if distance is not None and distance > args.limit]
+worst = max((d for _, _, d in registers if d is not None), default=0.0)
+expected = set(range(args.columns))
+
+print(f"{'column':>6} {'x_min':>9} {'y_min':>9} {'x_max':>9} {'y_max':>9} {'registers':>9}")
+for column in sorted(boxes):
+    members = sum(1 for _, c, _ in registers if c == column)
+    print(f"{column:6d} " + " ".join(f"{v:9.3f}" for v in boxes[column]) + f" {members:9d}")
+for name, distance in far[:10]:
+    print(f"{name} is {distance:.3f} um from its site")
+for name in missing[:10]:
+    print(f"{name} is missing")
+
+problems = len(far) + len(missing)
+if set(boxes) != expected:
+    problems += 1
+    print(f"columns {sorted(set(boxes) ^ expected)} missing or unexpected")
+verdict = "PASS" if problems == 0 else "FAIL"
+print(f"registers {len(registers)}, worst {worst:.3f} um, limit {args.limit:g} um, "
+      f"far {len(far)}, missing {len(missing)}: slice {verdict}")
+sys.exit(0 if verdict == "PASS" else 1)
