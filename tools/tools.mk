@@ -1,0 +1,27 @@
+# synthesis, place and route and their command lines; the root Makefile includes this file
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+SYNTH_EXE := $(shell command -v gatesyn)
+PNR_EXE := $(shell command -v laypnr)
+STA_EXE := $(shell command -v openroad)
+
+# synthesis: the netlist and reports go to $(SYNTH_DIR)
+SYNTH_NETLIST = $(SYNTH_DIR)/ddsu.v
+SYNTH_CMD = $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(DIGITS_PER_PASS) > $(SYNTH_DIR)/synth.log 2>&1
+
+# the stock flow on the synthesized netlist, with the project's hooks from flow/config.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+	SKIP_REPORT_METRICS=1
+
+# databases of the router can only be read by it, so each saved stage is also written as DEF
+WRITE_DEF = $(PNR_EXE) -exit tools/write_def.tcl
+
+# checks and reports on a saved stage
+FLOW_CHECKS = $(PNR_EXE) -exit flow/checks.tcl
+FLOW_REPORT = $(PNR_EXE) -threads 8 -exit flow/report.tcl
+ON_DB = $(PNR_EXE) -exit tools/run_on_db.tcl
