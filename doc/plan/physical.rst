@@ -1,0 +1,484 @@
+Physical design
+---------------
+
+The macro is one flat block, a 1.5:1 rectangle with its long side east-west.
+The four seed SRAMs sit in a row along the north edge, the issue and result
+ports on the west edge and the ring ports on the north edge west of the
+SRAMs. The digit columns of both multipliers, the slot operands and the
+remainder path fill the south of the core from west to east, digit 0 next
+to the port band. The core clock enters at the south-east corner.
+
+.. code-block:: text
+
+    north: ring pins (west part)
+    +------------------------------------------------------------+
+    | ring node,   | u_ram0 |ch| u_ram1 | u_ram2 |ch| u_ram3 |    |
+    | iteration    |  (MY)  |  |  (R0)  |  (MY)  |  |  (R0)  |    |
+    | control      +------- selects, seed register --------------+
+    |--------------| band 0  numerator multiplier                |
+    | issue,       | band 1  slot operands N, D, F               |
+    | unpack, pack | band 2  denominator multiplier              |
+    |              | band 3  remainder path                      |
+    |              | columns 0 (west) ... 19 (east)              |
+    +------------------------------------------------------------+
+    west: issue (north half), result (south half)   clk at SE corner
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlist when the floorplan is
+made. The standard-cell area is taken with every ``DFFHQN`` flop already
+replaced by its scan twin, and the SRAMs are added, at a starting
+utilization of 54% over the core. The core height steps by rows (0.27 um)
+and the width by sites (0.054 um). Of the heights near the ideal one, the
+one whose core and die both come nearest 1.5:1 is taken. The die has a
+margin of 1.08 um (four rows) around the core.
+
+.. list-table:: outline at ``DIGITS_PER_PASS = 4``, from the current netlist
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - unit
+   * - standard cells as synthesized
+     - 3,432.0
+     - um2
+   * - scan swap, 4,097 flops to ``SDFH``
+     - 298.7
+     - um2
+   * - four ``fakeram_256x64``
+     - 2,809.0
+     - um2
+   * - core at 54%
+     - 12,110.3
+     - um2
+   * - core
+     - 135.108 x 89.640 (1.507:1)
+     - um
+   * - die
+     - 137.268 x 91.800 (1.495:1)
+     - um
+   * - utilization at start
+     - 54.00
+     - %
+
+The netlist has about 25,500 cells, half the early estimate of 50,000, so
+the core is smaller than the 148 x 99 um first drawn. The outline follows
+the netlist until RTL freeze and is fixed there.
+
+Macros
+~~~~~~
+
+Each ``fakeram_256x64`` is 16.72 x 42.0 um with all its signal pins on the
+west edge on M4 and its supplies on M4 across its width. The four are placed
+by name (``u_seed.u_ram0`` to ``u_ram3``) from west to east, as two pairs
+whose pin edges face each other across a channel that opens south onto the
+select logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - instance
+     - orientation
+     - place
+   * - ``u_seed.u_ram0``
+     - MY
+     - pins on its east edge, facing ``u_ram1``
+   * - ``u_seed.u_ram1``
+     - R0
+     - 10.8 um channel to the west
+   * - ``u_seed.u_ram2``
+     - MY
+     - 0.864 um from the back of ``u_ram1``
+   * - ``u_seed.u_ram3``
+     - R0
+     - 10.8 um channel to the west
+
+The bank is 89.3 um wide and centred over the digit field, on a 0.432 um
+step (eight sites, nine M5 tracks). Its top is flush with the core's top
+edge, rounded down to the 0.048 um M4 pitch so that every SRAM pin lies on
+an M4 track. Each SRAM has a 2.16 um halo, and the rows stop 1.08 um from
+it. A channel carries the 139 signal wires of each SRAM of its pair south,
+about 280 wires against some 500 free vertical tracks on M3 and M5 in 10.8
+um, and a soft placement blockage keeps logic out of it. The backs of
+``u_ram1`` and ``u_ram2`` are too close for a row, so no cell without a tap
+can be placed between them.
+
+Pins
+~~~~
+
+Pins are placed by the floorplan script from the port names, evenly over
+their stretch of edge, on M4 on the west edge and on M5 on the north and
+south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ports
+     - edge
+     - stretch and order
+   * - ``iss_*`` (140)
+     - west, north half
+     - control at the top, then ``iss_op_a`` and ``iss_op_b`` toward the
+       middle
+   * - ``res_*`` (77)
+     - west, south half
+     - ``res_ready`` and ``res_valid`` at the bottom, ``res_data`` nearest
+       the middle
+   * - ``ring_*`` (22)
+     - north
+     - 2 um from the west core edge, 0.8 um apart, west of the SRAMs
+   * - ``clk``
+     - south
+     - 1 to 3 um from the east core edge
+   * - ``rst_n``, ``scan_en``
+     - south
+     - 2 to 4 um from the west core edge
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - under the middle of the i-th eighth of the core, where chain i runs
+
+Digit columns
+~~~~~~~~~~~~~
+
+The column registers of the Column registers table in Numerics are placed
+before global placement and held there. The field runs from 22% of the core
+width (the port band) to the east core edge, and from the bottom of the core
+to 3 um under the SRAMs. It is cut into one column per digit, 20 at
+``k = 4`` and 5 and 21 at ``k = 3``, where the factor register has 21
+digits. Digit ``i`` of every register goes to column ``i``: bits
+``4i`` to ``4i + 3`` of a register with four bits a digit, bit ``i`` of one
+with one bit a digit. The field is cut into four bands from north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - band
+     - instance
+     - registers
+   * - 0
+     - ``u_iter.u_mul_num``
+     - multiplicand, partial sums and carries, accumulator, dropped digits
+   * - 1
+     - ``u_iter``
+     - numerator, denominator, divisor, factor, reference of both slots
+   * - 2
+     - ``u_iter.u_mul_den``
+     - as band 0
+   * - 3
+     - ``u_rem``
+     - low product, quotients, reference, rounded coefficient
+
+In each column and band the registers stand two to a row, stacked around the
+band's centre, in the table's order. A register that meets a tap cell moves
+east to the next free site, never more than 4 um. The script writes each
+register's site, and its report gives each column's bounding box and each
+register's distance from its site. At ``k = 4`` it places 1,842 registers.
+Logic is placed around them.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - rows
+     - rails on the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - vertical straps; over the SRAMs they cross the M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - horizontal straps
+   * - M7
+     - 0.544
+     - 10.8
+     - sparse vertical straps
+   * - M8
+     - 1.6
+     - 10.8
+     - horizontal mesh
+   * - M9
+     - 1.6
+     - 21.6
+     - vertical mesh, the block's VDD and VSS pins
+
+The pitch is that of one net; VDD and VSS straps alternate at half of it.
+Vias between M6 and M7 have a cut pitch of 0.34 by 0.08 um and those between
+M8 and M9 one of 0.114 um, because the default arrays break the cut spacing
+rules there. The SRAMs have their own grid, which joins their M4 pins to the
+M5 straps.
+
+The pitches follow from the 3% budget, 18.9 mV at 0.63 V, per rail. The
+supply current is taken as 200 mA: 120 mW of logic (a vectorless estimate on
+the placed netlist at SS, input activity 0.2, before the clock tree, gave
+111 mW) and 6 mW for the four SRAMs at 1.5 mW, at 0.63 V. Spread over the
+core that is J = 16.5 uA/um2. A strap of one net at pitch p, fed every L by
+the layer above, carries J p per um of length and drops at most
+J p R L\ :sup:`2` / 8 at its middle, where R is its resistance per um. The
+sheet resistances are those of the platform's wire figures at minimum
+width: M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40, M8 and M9 0.40 ohm per
+square. The drop is the sum over the layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - stage
+     - p (um)
+     - L (um)
+     - R (ohm/um)
+     - drop (mV)
+   * - M1 and M2 rails to M5
+     - 0.54
+     - 5.4
+     - 27.9
+     - 0.9
+   * - via stack M2 to M5, one cut on M2
+     -
+     -
+     - 46 a stack
+     - 2.2
+   * - M5 to M6
+     - 5.4
+     - 5.4
+     - 3.8
+     - 1.2
+   * - M6 to M7
+     - 5.4
+     - 10.8
+     - 1.3
+     - 1.7
+   * - M7 to M8
+     - 10.8
+     - 10.8
+     - 0.74
+     - 1.9
+   * - M8 to M9
+     - 10.8
+     - 21.6
+     - 0.25
+     - 2.6
+   * - vias above M5, arrays
+     -
+     -
+     -
+     - about 1
+   * - total
+     -
+     -
+     -
+     - 11.5 (1.8%)
+
+M9 is the block's pin layer, fed along its whole length by the parent, so
+its own drop belongs to the parent's share. The remaining 7 mV covers an
+SRAM's local current (2.4 mA under three M5 straps) and the estimate of the
+logic's power. The straps take 4.4% of the M5 tracks, 11% of M6 and 10% of
+M7. The drop is an estimate until sign-off measures it with the workload's
+activity.
+
+Clocks
+~~~~~~
+
+Each clock has one tree, built from its pin by the tree builder, gated
+branches included (see Clocking). ``clk`` enters at the south-east corner
+and reaches every core register and the four SRAM clock pins, about 125 um
+from the far corner. The tree uses LVT buffers, and its wires are estimated
+as M5 (19 ohm/um) rather than by the platform's clock figure of 51 ohm/um.
+Insertion must stay within 350 ps and skew within 80 ps at every register
+and SRAM clock pin, and the registers on port paths within 30 ps of the
+mean arrival. The port budgets count from that mean, so after the tree is
+built the constraints are read again with the tree counted and timing is
+repaired. ``ring_clk`` enters on the north edge next to the ring node.
+
+Scan
+~~~~
+
+Once the floorplan is made, every ``DFFHQNx1`` to ``x3`` is replaced by the
+``SDFHx1`` to ``x3`` of its flavour under its own name, with SE on
+``scan_en``. After global placement the scan flops are stitched by place. The
+core flops are cut from west to east into eight shares of equal count, and
+each chain runs up the west half of its share and down the east half, from
+``scan_in[i]`` to ``scan_out[i]``. The ``ring_clk`` flops form one chain from
+``ring_scan_in`` to ``ring_scan_out``. A synchronizer's first stage is
+always followed by its second, so that it feeds nothing else and no chain
+ends on one. The four ``DFFASRHQNx1`` flops of the reset synchronizers are
+the only ones off the chains. ``SDFH`` has only an inverted output, so the
+data inverts at every stage of a chain.
+
+.. list-table:: chains at ``k = 4``
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - ``scan_in[0]`` to ``scan_in[6]``
+     - ``clk``
+     - 483 each
+   * - ``scan_in[7]``
+     - ``clk``
+     - 484
+   * - ``ring_scan_in``
+     - ``ring_clk``
+     - 232
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT, RVT and SLVT cells at SS, with leakage priced so that
+SLVT is used on late paths only. Clock-tree cells are LVT. SLVT must stay
+at or below 35% of the standard cells. The share is measured on the
+synthesized netlist and on every placed DEF, and the build stops above the
+limit. At ``k = 4`` it is 5.0% after synthesis and 7.3% after placement. If
+repair ever brought it near the limit, SLVT would be barred from repair
+before any target is relaxed.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Constraints are kept by mode in ``constraints/``: ``func.sdc`` (functional,
+``scan_en`` held at 0), ``shift.sdc`` (both clocks at 10 ns, ``scan_en``
+held at 1) and ``flow.sdc``, the layout's copy of the functional
+constraints, in which ``scan_en`` stays free so that the shift paths are
+repaired for hold. All three read the clock crossings from
+``crossings.sdc``. Times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - item
+     - ``func``
+     - ``shift``
+     - note
+   * - ``clk`` period
+     - 1111
+     - 10000
+     - setup uncertainty 33, hold 8
+   * - ``ring_clk`` period
+     - 5000
+     - 10000
+     - setup uncertainty 150, hold 8
+   * - ``iss_*`` and ``res_*`` inputs, outputs
+     - 440, 560
+     - 440, 560
+     - from the mean arrival of ``clk``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2250
+     - 2250
+     - from the mean arrival of ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - 440, 560
+     - 440, 560
+     - idle in ``func``
+   * - ``ring_scan_in``, ``ring_scan_out``
+     - 2250
+     - 2250
+     - idle in ``func``
+   * - derates
+     - 5%
+     - 5%
+     - early and late, cells and nets; 10% on the SRAM's cell delays,
+       whose view is typical only
+
+Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. The
+clocks are asynchronous, but no clock group is set: each crossing below has
+its own bound of one core period (1111 ps, clock latency ignored) and no hold
+check, and every other path between the clocks stays timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - crossing
+     - why one core period is enough
+   * - ``u_ring.request`` to ``u_ring.u_request_sync``
+     - two-flop synchronizer into ``clk``
+   * - ``u_ring.enable`` to ``u_ring.u_enable_sync``
+     - two-flop synchronizer into ``clk``
+   * - ``u_ring.transfer_*`` to ``clk``
+     - the bundle is held from request to acknowledge and read two core
+       edges after request rises
+   * - ``u_ring_reset`` to ``u_table_reset``
+     - two-flop synchronizer that makes the table reset
+   * - ``u_ring.acknowledge`` to ``u_ring.u_acknowledge_sync``
+     - two-flop synchronizer into ``ring_clk``
+   * - ``u_ring.answer*`` to ``ring_clk``
+     - the word is held from acknowledge until request falls and loaded
+       after the synchronized acknowledge
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous pins that reach only their reset synchronizers, whose
+       outputs also close ``iss_ready``, ``res_valid`` and
+       ``ring_out_valid``
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+Timing is at SS with estimated wires and ideal clocks, after detailed
+placement. Congestion is from a trial global route on M2 to M7. These are
+early figures, resting on the SRAM's typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DIGITS_PER_PASS``
+     - 3
+     - 4
+     - 5
+   * - cells after synthesis
+     - 23,699
+     - 25,483
+     - 27,137
+   * - cells after placement
+     - 24,933
+     - 26,801
+     - 28,574
+   * - worst setup slack (ps)
+     - 2.1
+     - 6.2
+     - 16.7
+   * - total negative slack (ps)
+     - 0
+     - 0
+     - 0
+   * - global route usage, M2 to M7
+     - 19.0%
+     - 19.8%
+     - 21.2%
+
+The latest paths at ``k = 4`` run through the multiple stage of both
+multipliers, from ``multiplicand`` to ``partial_sum``, with about 6 ps to
+spare before the clock tree is built.
+
+Flow
+~~~~
+
+``make synth``, ``make floorplan``, ``make global`` and ``make place`` run
+the stages in order. Each saves its database and a DEF, and each is keyed on
+the content of its inputs and of the stage before, so a change reruns only
+the stages behind it. ``DIGITS_PER_PASS`` selects the size parameter, with
+its own build folder for values other than 4. ``make ci-flow`` checks after global
+placement that every endpoint is constrained, that every name in the
+constraints matches, that the SRAMs are fixed, inside the core, on the
+manufacturing grid and apart, and that the grid of both supplies is joined.
+It then goes on through detailed placement, where the same checks are
+repeated with every cell on its rail, and runs ``scripts/check_floorplan.py``
+on the placed DEF. Global placement still leaves a few cells in the SRAMs'
+halos, which detailed placement moves out. That script holds the
+layout to this page: outline and utilization, macro places, orientations,
+halos and channels, pin edges, routing layers, and the scan chains with
+their count, length, clock and ends. ``make early`` runs the sign-off
+command's early checks on the placed DEF.

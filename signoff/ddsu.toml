@@ -1,0 +1,98 @@
+include = "signoff/ddsu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/ddsu.v"
+def = "build/flow/results/asap7/ddsu/base/6_final.def"
+gds = "build/flow/results/asap7/ddsu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out", "ring_scan_in", "ring_scan_out"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched after global placement; the RTL has the scan ports, outputs tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through u_core_reset and u_ring_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets high while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.enable"]
+reason = "table request and unit enable, ring to core through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge"]
+reason = "table acknowledge, core to ring through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_reset_n"]
+reason = "the synchronized ring reset enters the core through u_table_reset and becomes the table reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer_write", "u_ring.transfer_status", "u_ring.transfer_address", "u_ring.transfer_data"]
+reason = "table bundle, held from request until acknowledge and captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.answer"]
+reason = "read-back word, held from acknowledge until request falls and loaded after the synchronized acknowledge"
+
+# the specification gives port budgets for the functional mode; shift keeps the same figures
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+
+# scan ports: the project's own shift budget, kept in both modes
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "ring_scan_in"
+input_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "ring_scan_out"
+output_ns = [0.0, 2.25]
