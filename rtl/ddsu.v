@@ -199,6 +199,7 @@ module ddsu #(
     ) u_iter (
         .clk                  (clk),
         .core_reset_n         (core_reset_n),
+        .scan_en              (scan_en),
         .unp_valid            (unp_valid),
         .unp_slot             (unp_slot),
         .unp_sqrt             (unp_sqrt),
@@ -258,6 +259,7 @@ module ddsu #(
     ) u_rem (
         .clk                  (clk),
         .core_reset_n         (core_reset_n),
+        .scan_en              (scan_en),
         .back_grant           (back_grant),
         .back_allowed         (back_allowed),
         .back_valid           (back_valid),
@@ -298,6 +300,7 @@ module ddsu #(
     ddsu_pack u_pack (
         .clk               (clk),
         .core_reset_n      (core_reset_n),
+        .scan_en           (scan_en),
         .rnd_valid         (rnd_valid),
         .rnd_ready         (rnd_ready),
         .rnd_sqrt          (rnd_sqrt),
@@ -327,6 +330,7 @@ module ddsu #(
         .ring_in_data     (ring_in_data),
         .ring_out_valid   (ring_out_valid),
         .ring_out_data    (ring_out_data),
+        .scan_en          (scan_en),
         .clk              (clk),
         .table_reset_n    (table_reset_n),
         .core_reset_n     (core_reset_n),

@@ -3,6 +3,7 @@ module ddsu_iter #(
 ) (
     input  wire        clk,
     input  wire        core_reset_n,
+    input  wire        scan_en,
 
     input  wire        unp_valid,
     input  wire        unp_slot,
@@ -54,11 +55,11 @@ module ddsu_iter #(
     localparam FIRST1 = (KP - 8) / K;
     localparam FIRST2 = (KP - 12) / K;
     localparam SEED_SHIFT = K * P5 - 5;
-    localparam [3:0] SEED_LAST = P5 - 1;
-    localparam [3:0] SQUARE_LAST = P10 - 1;
-    localparam [3:0] STEP_LAST = P20 - 1;
-    localparam [3:0] STEP1_FIRST = FIRST1;
-    localparam [3:0] STEP2_FIRST = FIRST2;
+    localparam [3:0] SEED_LAST = P5[3:0] - 4'd1;
+    localparam [3:0] SQUARE_LAST = P10[3:0] - 4'd1;
+    localparam [3:0] STEP_LAST = P20[3:0] - 4'd1;
+    localparam [3:0] STEP1_FIRST = FIRST1[3:0];
+    localparam [3:0] STEP2_FIRST = FIRST2[3:0];
 
     localparam KIND_SEED = 3'd0;
     localparam KIND_SEED_SQUARE = 3'd1;
@@ -239,6 +240,7 @@ module ddsu_iter #(
     wire            low_zero;
     wire [1:0]      sqrt_top;
     wire [79:0]     sqrt_g;
+    wire [87:0]     sqrt_g_padded;
     reg  [83:0]     sqrt_five;
     wire [79:0]     divide_fraction;
     wire [79:0]     factor_fraction;
@@ -273,11 +275,12 @@ module ddsu_iter #(
     // square root: F = (3 - D) / 2 = 5 (3 - D) one digit finer
     assign sqrt_top = 2'd3 - factor_top[1:0] - {1'b0, ~low_zero};
     assign sqrt_g = {2'd0, sqrt_top, complement};
+    assign sqrt_g_padded = {4'd0, sqrt_g, 4'd0};
 
     always @* begin
         for (i = 0; i < 21; i = i + 1) begin
-            sqrt_five[4*i +: 4] = ((i == 0) ? 4'd0 : {1'b0, sqrt_g[4*i-3 +: 3]})
-                + (((i < 20) && sqrt_g[4*i]) ? 4'd5 : 4'd0);
+            sqrt_five[4*i +: 4] = {1'b0, sqrt_g_padded[4*i+1 +: 3]}
+                + (sqrt_g_padded[4*i+4] ? 4'd5 : 4'd0);
         end
     end
 
@@ -291,7 +294,7 @@ module ddsu_iter #(
     wire [3:0]      source_pass;
     wire [4*KP-1:0] source_digits;
     wire            source_integer;
-    wire [4*K-1:0]  chunk;
+    reg  [4*K-1:0]  chunk;
     wire            issue_pass;
     wire            issue_last;
     wire            issue_integer;
@@ -303,10 +306,17 @@ module ddsu_iter #(
     assign source_pass = grant ? grant_first : current_pass;
     assign source_digits = bypass ? factor_new : (source_slot ? factor_1 : factor_0);
     assign source_integer = bypass ? factor_new_integer : factor_integer[source_slot];
-    assign chunk = source_digits[4*K*source_pass +: 4*K];
     assign issue_pass = grant | issuing;
     assign issue_last = grant ? (grant_first == grant_last) : (current_pass == current_last);
     assign issue_integer = (grant ? grant_integer : current_integer) & issue_last & source_integer;
+
+    // an idle sequencer holds a pass count beyond the last pass, which selects zeros
+    always @* begin
+        chunk = {4*K{1'b0}};
+        for (i = 0; i < P20; i = i + 1) begin
+            chunk = chunk | (source_digits[4*K*i +: 4*K] & {4*K{source_pass == i[3:0]}});
+        end
+    end
 
     // digit d = a + b, a in {1, 4, 5}, b in {1, 2, 4}
     always @* begin
@@ -421,6 +431,7 @@ module ddsu_iter #(
         .DIGITS_PER_PASS (K)
     ) u_mul_num (
         .clk                (clk),
+        .scan_en            (scan_en),
         .load               (grant),
         .operand            (numerator_operand),
         .select_a           (select_a),
@@ -439,6 +450,7 @@ module ddsu_iter #(
         .DIGITS_PER_PASS (K)
     ) u_mul_den (
         .clk                (clk),
+        .scan_en            (scan_en),
         .load               (grant),
         .operand            (denominator_operand),
         .select_a           (select_a),
@@ -573,88 +585,182 @@ module ddsu_iter #(
     assign unpack_denominator = (unp_sqrt && unp_seed_field[1]) ? unp_den : {unp_den[75:0], 4'd0};
     assign seed_digits = {{4*(KP-5){1'b0}}, seed_value} << (4 * SEED_SHIFT);
 
-    always @(posedge clk) begin
+    // slot register clock gates
+    wire [1:0] numerator_load;
+    wire [1:0] denominator_load;
+    wire [1:0] factor_load;
+    wire       numerator_0_clk;
+    wire       numerator_1_clk;
+    wire       denominator_0_clk;
+    wire       denominator_1_clk;
+    wire       factor_0_clk;
+    wire       factor_1_clk;
+    wire       record_0_clk;
+    wire       record_1_clk;
+
+    assign numerator_load[0] = unpack_write[0] | (resolve_write[0] & write_numerator);
+    assign numerator_load[1] = unpack_write[1] | (resolve_write[1] & write_numerator);
+    assign denominator_load[0] = unpack_write[0] | (resolve_write[0] & write_denominator);
+    assign denominator_load[1] = unpack_write[1] | (resolve_write[1] & write_denominator);
+    assign factor_load[0] = seed_write[0] | (resolve_write[0] & (write_square | write_quotient)) | factor_write[0];
+    assign factor_load[1] = seed_write[1] | (resolve_write[1] & (write_square | write_quotient)) | factor_write[1];
+
+    ddsu_clock_gate u_gate_numerator_0 (
+        .clk       (clk),
+        .enable    (numerator_load[0]),
+        .scan_en   (scan_en),
+        .gated_clk (numerator_0_clk)
+    );
+
+    ddsu_clock_gate u_gate_numerator_1 (
+        .clk       (clk),
+        .enable    (numerator_load[1]),
+        .scan_en   (scan_en),
+        .gated_clk (numerator_1_clk)
+    );
+
+    ddsu_clock_gate u_gate_denominator_0 (
+        .clk       (clk),
+        .enable    (denominator_load[0]),
+        .scan_en   (scan_en),
+        .gated_clk (denominator_0_clk)
+    );
+
+    ddsu_clock_gate u_gate_denominator_1 (
+        .clk       (clk),
+        .enable    (denominator_load[1]),
+        .scan_en   (scan_en),
+        .gated_clk (denominator_1_clk)
+    );
+
+    ddsu_clock_gate u_gate_factor_0 (
+        .clk       (clk),
+        .enable    (factor_load[0]),
+        .scan_en   (scan_en),
+        .gated_clk (factor_0_clk)
+    );
+
+    ddsu_clock_gate u_gate_factor_1 (
+        .clk       (clk),
+        .enable    (factor_load[1]),
+        .scan_en   (scan_en),
+        .gated_clk (factor_1_clk)
+    );
+
+    ddsu_clock_gate u_gate_record_0 (
+        .clk       (clk),
+        .enable    (unpack_write[0]),
+        .scan_en   (scan_en),
+        .gated_clk (record_0_clk)
+    );
+
+    ddsu_clock_gate u_gate_record_1 (
+        .clk       (clk),
+        .enable    (unpack_write[1]),
+        .scan_en   (scan_en),
+        .gated_clk (record_1_clk)
+    );
+
+    // numerator and denominator
+    always @(posedge numerator_0_clk) begin
         if (unpack_write[0]) begin
             numerator_0 <= unp_num;
-            denominator_0 <= unpack_denominator;
-            divisor_0 <= unp_den;
-            reference_0 <= unp_num[23:0];
         end else begin
-            if (resolve_write[0] && write_numerator) begin
-                numerator_0 <= numerator_resolved;
-            end
-            if (resolve_write[0] && write_denominator) begin
-                denominator_0 <= denominator_resolved;
-            end
+            numerator_0 <= numerator_resolved;
         end
+    end
+
+    always @(posedge numerator_1_clk) begin
         if (unpack_write[1]) begin
             numerator_1 <= unp_num;
-            denominator_1 <= unpack_denominator;
-            divisor_1 <= unp_den;
-            reference_1 <= unp_num[23:0];
         end else begin
-            if (resolve_write[1] && write_numerator) begin
-                numerator_1 <= numerator_resolved;
-            end
-            if (resolve_write[1] && write_denominator) begin
-                denominator_1 <= denominator_resolved;
-            end
+            numerator_1 <= numerator_resolved;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge denominator_0_clk) begin
+        if (unpack_write[0]) begin
+            denominator_0 <= unpack_denominator;
+        end else begin
+            denominator_0 <= denominator_resolved;
+        end
+    end
+
+    always @(posedge denominator_1_clk) begin
+        if (unpack_write[1]) begin
+            denominator_1 <= unpack_denominator;
+        end else begin
+            denominator_1 <= denominator_resolved;
+        end
+    end
+
+    // digit registers
+    always @(posedge factor_0_clk) begin
         if (seed_write[0]) begin
             factor_0 <= seed_digits;
-            factor_integer[0] <= 1'b0;
         end else if (resolve_write[0] && write_square) begin
             factor_0 <= square_digits;
-            factor_integer[0] <= 1'b0;
         end else if (resolve_write[0] && write_quotient) begin
             factor_0 <= quotient_digits;
-            factor_integer[0] <= 1'b0;
-        end else if (factor_write[0]) begin
+        end else begin
             factor_0 <= factor_new;
-            factor_integer[0] <= factor_new_integer;
         end
+    end
+
+    always @(posedge factor_1_clk) begin
         if (seed_write[1]) begin
             factor_1 <= seed_digits;
-            factor_integer[1] <= 1'b0;
         end else if (resolve_write[1] && write_square) begin
             factor_1 <= square_digits;
-            factor_integer[1] <= 1'b0;
         end else if (resolve_write[1] && write_quotient) begin
             factor_1 <= quotient_digits;
-            factor_integer[1] <= 1'b0;
-        end else if (factor_write[1]) begin
+        end else begin
             factor_1 <= factor_new;
-            factor_integer[1] <= factor_new_integer;
         end
     end
 
     always @(posedge clk) begin
-        if (unpack_write[0]) begin
-            slot_sqrt[0] <= unp_sqrt;
-            slot_odd[0] <= unp_seed_field[1];
-            rm_0 <= unp_rm;
-            tag_0 <= unp_tag;
-            sign[0] <= unp_sign;
-            special[0] <= unp_special;
-            special_data_0 <= unp_special_data;
-            special_flags_0 <= unp_special_flags;
-            exp_0 <= unp_exp;
-            pref_exp_0 <= unp_pref_exp;
+        for (i = 0; i < 2; i = i + 1) begin
+            if (seed_write[i] || (resolve_write[i] && (write_square || write_quotient))) begin
+                factor_integer[i] <= 1'b0;
+            end else if (factor_write[i]) begin
+                factor_integer[i] <= factor_new_integer;
+            end
         end
-        if (unpack_write[1]) begin
-            slot_sqrt[1] <= unp_sqrt;
-            slot_odd[1] <= unp_seed_field[1];
-            rm_1 <= unp_rm;
-            tag_1 <= unp_tag;
-            sign[1] <= unp_sign;
-            special[1] <= unp_special;
-            special_data_1 <= unp_special_data;
-            special_flags_1 <= unp_special_flags;
-            exp_1 <= unp_exp;
-            pref_exp_1 <= unp_pref_exp;
+    end
+
+    // operation records
+    always @(posedge record_0_clk) begin
+        divisor_0 <= unp_den;
+        reference_0 <= unp_num[23:0];
+        rm_0 <= unp_rm;
+        tag_0 <= unp_tag;
+        special_data_0 <= unp_special_data;
+        special_flags_0 <= unp_special_flags;
+        exp_0 <= unp_exp;
+        pref_exp_0 <= unp_pref_exp;
+    end
+
+    always @(posedge record_1_clk) begin
+        divisor_1 <= unp_den;
+        reference_1 <= unp_num[23:0];
+        rm_1 <= unp_rm;
+        tag_1 <= unp_tag;
+        special_data_1 <= unp_special_data;
+        special_flags_1 <= unp_special_flags;
+        exp_1 <= unp_exp;
+        pref_exp_1 <= unp_pref_exp;
+    end
+
+    // one-bit record fields, too few to gate
+    always @(posedge clk) begin
+        for (i = 0; i < 2; i = i + 1) begin
+            if (unpack_write[i]) begin
+                slot_sqrt[i] <= unp_sqrt;
+                slot_odd[i] <= unp_seed_field[1];
+                sign[i] <= unp_sign;
+                special[i] <= unp_special;
+            end
         end
     end
 

@@ -2,6 +2,7 @@ module ddsu_mul #(
     parameter DIGITS_PER_PASS = 4
 ) (
     input  wire                           clk,
+    input  wire                           scan_en,
 
     input  wire                           load,
     input  wire [79:0]                    operand,
@@ -37,6 +38,8 @@ module ddsu_mul #(
     wire [83:0] double;
     wire [83:0] quad;
     wire [83:0] five;
+    wire [83:0] single_shifted;
+    wire [83:0] double_shifted;
 
     reg  [8*COLUMNS-1:0] multiple_total;
     reg  [4*COLUMNS-1:0] multiple_units;
@@ -54,22 +57,31 @@ module ddsu_mul #(
     integer c;
 
     // stationary multiplicand
-    always @(posedge clk) begin
-        if (load) begin
-            multiplicand <= operand;
-        end
+    wire multiplicand_clk;
+
+    ddsu_clock_gate u_gate_multiplicand (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (multiplicand_clk)
+    );
+
+    always @(posedge multiplicand_clk) begin
+        multiplicand <= operand;
     end
 
     // multiples 2M, 4M and 5M need no carry propagation
     assign single = {4'd0, multiplicand};
+    assign single_shifted = {single[79:0], 4'd0};
+    assign double_shifted = {double[79:0], 4'd0};
 
     genvar g;
     generate
         for (g = 0; g < 21; g = g + 1) begin : multiple
             wire [3:0] digit = single[4*g +: 4];
-            wire [3:0] below = (g == 0) ? 4'd0 : single[4*g-4 +: 4];
+            wire [3:0] below = single_shifted[4*g +: 4];
             wire [3:0] double_digit = double[4*g +: 4];
-            wire [3:0] double_below = (g == 0) ? 4'd0 : double[4*g-4 +: 4];
+            wire [3:0] double_below = double_shifted[4*g +: 4];
             wire [4:0] twice = {digit, 1'b0};
             wire [4:0] twice_double = {double_digit, 1'b0};
             wire [4:0] twice_units = (twice >= 5'd10) ? (twice - 5'd10) : twice;
@@ -115,21 +127,24 @@ module ddsu_mul #(
     end
 
     // accumulate loop: carry-save add, then shift right by K digits
+    wire [4*COLUMNS-1:0] partial_sum_columns;
+    wire [4*COLUMNS-1:0] partial_carry_columns;
+    wire [4*COLUMNS-1:0] accumulator_sum_columns;
+    wire [COLUMNS-1:0]   accumulator_carry_low_columns;
+    wire [COLUMNS-1:0]   accumulator_carry_high_columns;
+
+    assign partial_sum_columns = {partial_sum, partial_sum_low};
+    assign partial_carry_columns = {partial_carry, partial_carry_low, 4'd0};
+    assign accumulator_sum_columns = {{4*K{1'b0}}, accumulator_sum};
+    assign accumulator_carry_low_columns = {{K{1'b0}}, accumulator_carry_low};
+    assign accumulator_carry_high_columns = {{K{1'b0}}, accumulator_carry_high};
+
     always @* begin
         for (c = 0; c < COLUMNS; c = c + 1) begin
-            if (c < K) begin
-                loop_total[6*c +: 6] = {2'd0, partial_sum_low[4*c +: 4]};
-            end else begin
-                loop_total[6*c +: 6] = {2'd0, partial_sum[4*(c-K) +: 4]};
-            end
-            if (c >= K) begin
-                loop_total[6*c +: 6] = loop_total[6*c +: 6] + {2'd0, partial_carry[4*(c-K) +: 4]};
-            end else if (c > 0) begin
-                loop_total[6*c +: 6] = loop_total[6*c +: 6] + {2'd0, partial_carry_low[4*(c-1) +: 4]};
-            end
-            if (c < 20 && !partial_first) begin
-                loop_total[6*c +: 6] = loop_total[6*c +: 6] + {2'd0, accumulator_sum[4*c +: 4]}
-                    + {4'd0, accumulator_carry_high[c], accumulator_carry_low[c]};
+            loop_total[6*c +: 6] = {2'd0, partial_sum_columns[4*c +: 4]} + {2'd0, partial_carry_columns[4*c +: 4]};
+            if (!partial_first) begin
+                loop_total[6*c +: 6] = loop_total[6*c +: 6] + {2'd0, accumulator_sum_columns[4*c +: 4]}
+                    + {4'd0, accumulator_carry_high_columns[c], accumulator_carry_low_columns[c]};
             end
             loop_column_units = loop_total[6*c +: 6] % 6'd10;
             loop_column_tens = loop_total[6*c +: 6] / 6'd10;

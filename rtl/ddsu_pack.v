@@ -1,6 +1,7 @@
 module ddsu_pack (
     input  wire        clk,
     input  wire        core_reset_n,
+    input  wire        scan_en,
 
     input  wire        rnd_valid,
     output wire        rnd_ready,
@@ -320,24 +321,45 @@ module ddsu_pack (
         end
     end
 
-    always @(posedge clk) begin
+    // buffer entry clock gates
+    wire head_load;
+    wire tail_load;
+    wire head_clk;
+    wire tail_clk;
+
+    assign head_load = pop | ~head_valid;
+    assign tail_load = head_valid & ~pop & push;
+
+    ddsu_clock_gate u_gate_head (
+        .clk       (clk),
+        .enable    (head_load),
+        .scan_en   (scan_en),
+        .gated_clk (head_clk)
+    );
+
+    ddsu_clock_gate u_gate_tail (
+        .clk       (clk),
+        .enable    (tail_load),
+        .scan_en   (scan_en),
+        .gated_clk (tail_clk)
+    );
+
+    always @(posedge head_clk) begin
         if (pop & tail_valid) begin
             head_data <= tail_data;
             head_flags <= tail_flags;
             head_tag <= tail_tag;
-        end else if (pop | ~head_valid) begin
+        end else begin
             head_data <= result_word;
             head_flags <= stage2_flags;
             head_tag <= stage2_tag;
         end
     end
 
-    always @(posedge clk) begin
-        if (head_valid & ~pop & push) begin
-            tail_data <= result_word;
-            tail_flags <= stage2_flags;
-            tail_tag <= stage2_tag;
-        end
+    always @(posedge tail_clk) begin
+        tail_data <= result_word;
+        tail_flags <= stage2_flags;
+        tail_tag <= stage2_tag;
     end
 
     assign res_valid = core_reset_n & head_valid;

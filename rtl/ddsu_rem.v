@@ -3,6 +3,7 @@ module ddsu_rem #(
 ) (
     input  wire        clk,
     input  wire        core_reset_n,
+    input  wire        scan_en,
 
     input  wire        back_grant,
     output wire        back_allowed,
@@ -72,14 +73,16 @@ module ddsu_rem #(
     reg  [K-1:0]    p;
     reg  [4*K-1:0]  pass_digits;
     reg  [4:0]      pass_value;
+    wire [K-1:0]    pass_carry_low;
+    wire [K-1:0]    pass_carry_high;
+
+    assign pass_carry_low = {back_drop_carry_low, 1'b0};
+    assign pass_carry_high = {back_drop_carry_high, 1'b0};
 
     always @* begin
         for (i = 0; i < K; i = i + 1) begin
-            pass_total[5*i +: 5] = {1'b0, back_drop_sum[4*i +: 4]};
-            if (i > 0) begin
-                pass_total[5*i +: 5] = pass_total[5*i +: 5]
-                    + {3'd0, back_drop_carry_high[i-1], back_drop_carry_low[i-1]};
-            end
+            pass_total[5*i +: 5] = {1'b0, back_drop_sum[4*i +: 4]}
+                + {3'd0, pass_carry_high[i], pass_carry_low[i]};
             pass_generate[i] = pass_total[5*i +: 5] >= 5'd10;
             pass_propagate[i] = pass_total[5*i +: 5] == 5'd9;
         end
@@ -98,11 +101,18 @@ module ddsu_rem #(
         end
     end
 
-    always @(posedge clk) begin
-        if (back_valid) begin
-            product_low <= {pass_digits, product_low[4*KP-1:4*K]};
-            low_carry <= pass_carry[K];
-        end
+    wire product_clk;
+
+    ddsu_clock_gate u_gate_product (
+        .clk       (clk),
+        .enable    (back_valid),
+        .scan_en   (scan_en),
+        .gated_clk (product_clk)
+    );
+
+    always @(posedge product_clk) begin
+        product_low <= {pass_digits, product_low[4*KP-1:4*K]};
+        low_carry <= pass_carry[K];
     end
 
     // stage a: low product complete
@@ -137,9 +147,36 @@ module ddsu_rem #(
 
     wire b_advance;
     wire a_advance;
+    wire a_load;
+    wire a_clk;
+    wire b_clk;
+    wire rnd_clk;
 
     assign b_advance = b_valid & (~rnd_valid | rnd_ready);
     assign a_advance = a_valid & (~b_valid | b_advance);
+    assign a_load = back_valid & back_last;
+
+    // stage clock gates
+    ddsu_clock_gate u_gate_a (
+        .clk       (clk),
+        .enable    (a_load),
+        .scan_en   (scan_en),
+        .gated_clk (a_clk)
+    );
+
+    ddsu_clock_gate u_gate_b (
+        .clk       (clk),
+        .enable    (a_advance),
+        .scan_en   (scan_en),
+        .gated_clk (b_clk)
+    );
+
+    ddsu_clock_gate u_gate_rnd (
+        .clk       (clk),
+        .enable    (b_advance),
+        .scan_en   (scan_en),
+        .gated_clk (rnd_clk)
+    );
 
     always @(posedge clk) begin
         if (!core_reset_n) begin
@@ -147,7 +184,7 @@ module ddsu_rem #(
             b_valid <= 1'b0;
             rnd_valid <= 1'b0;
         end else begin
-            if (back_valid && back_last) begin
+            if (a_load) begin
                 a_valid <= 1'b1;
             end else if (a_advance) begin
                 a_valid <= 1'b0;
@@ -165,20 +202,18 @@ module ddsu_rem #(
         end
     end
 
-    always @(posedge clk) begin
-        if (back_valid && back_last) begin
-            a_sqrt <= back_sqrt;
-            a_rm <= back_rm;
-            a_tag <= back_tag;
-            a_sign <= back_sign;
-            a_special <= back_special;
-            a_special_data <= back_special_data;
-            a_special_flags <= back_special_flags;
-            a_exp <= back_exp;
-            a_pref_exp <= back_pref_exp;
-            a_quotient <= back_quotient;
-            a_reference <= back_reference;
-        end
+    always @(posedge a_clk) begin
+        a_sqrt <= back_sqrt;
+        a_rm <= back_rm;
+        a_tag <= back_tag;
+        a_sign <= back_sign;
+        a_special <= back_special;
+        a_special_data <= back_special_data;
+        a_special_flags <= back_special_flags;
+        a_exp <= back_exp;
+        a_pref_exp <= back_pref_exp;
+        a_quotient <= back_quotient;
+        a_reference <= back_reference;
     end
 
     // remainder = reference - low product, modulo 10^20
@@ -240,39 +275,35 @@ module ddsu_rem #(
         end
     end
 
-    always @(posedge clk) begin
-        if (a_advance) begin
-            b_sqrt <= a_sqrt;
-            b_rm <= a_rm;
-            b_tag <= a_tag;
-            b_sign <= a_sign;
-            b_special <= a_special;
-            b_special_data <= a_special_data;
-            b_special_flags <= a_special_flags;
-            b_exp <= a_exp;
-            b_pref_exp <= a_pref_exp;
-            b_quotient <= a_quotient[67:0];
-            b_quotient_less <= quotient_less[67:0];
-            b_negative <= negative;
-            b_zero <= zero;
-        end
+    always @(posedge b_clk) begin
+        b_sqrt <= a_sqrt;
+        b_rm <= a_rm;
+        b_tag <= a_tag;
+        b_sign <= a_sign;
+        b_special <= a_special;
+        b_special_data <= a_special_data;
+        b_special_flags <= a_special_flags;
+        b_exp <= a_exp;
+        b_pref_exp <= a_pref_exp;
+        b_quotient <= a_quotient[67:0];
+        b_quotient_less <= quotient_less[67:0];
+        b_negative <= negative;
+        b_zero <= zero;
     end
 
     // correction: negative remainder gives q - 1
-    always @(posedge clk) begin
-        if (b_advance) begin
-            rnd_sqrt <= b_sqrt;
-            rnd_rm <= b_rm;
-            rnd_tag <= b_tag;
-            rnd_sign <= b_sign;
-            rnd_special <= b_special;
-            rnd_special_data <= b_special_data;
-            rnd_special_flags <= b_special_flags;
-            rnd_exp <= b_exp;
-            rnd_pref_exp <= b_pref_exp;
-            rnd_coeff <= b_negative ? b_quotient_less : b_quotient;
-            rnd_sticky <= ~b_zero;
-        end
+    always @(posedge rnd_clk) begin
+        rnd_sqrt <= b_sqrt;
+        rnd_rm <= b_rm;
+        rnd_tag <= b_tag;
+        rnd_sign <= b_sign;
+        rnd_special <= b_special;
+        rnd_special_data <= b_special_data;
+        rnd_special_flags <= b_special_flags;
+        rnd_exp <= b_exp;
+        rnd_pref_exp <= b_pref_exp;
+        rnd_coeff <= b_negative ? b_quotient_less : b_quotient;
+        rnd_sticky <= ~b_zero;
     end
 
 endmodule

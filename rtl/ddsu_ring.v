@@ -6,6 +6,8 @@ module ddsu_ring (
     output wire        ring_out_valid,
     output wire [7:0]  ring_out_data,
 
+    input  wire        scan_en,
+
     input  wire        clk,
     input  wire        table_reset_n,
     input  wire        core_reset_n,
@@ -150,17 +152,23 @@ module ddsu_ring (
     reg        transfer_status;
     reg [9:0]  transfer_address;
     reg [63:0] transfer_data;
+    wire       transfer_clk;
 
-    always @(posedge ring_clk) begin
-        if (transfer_start) begin
-            transfer_write <= write_last;
-            transfer_status <= status_header;
-            transfer_data <= {packet_word, ring_in_data};
-            if (read_last) begin
-                transfer_address <= {packet_address[9:8], ring_in_data};
-            end else begin
-                transfer_address <= packet_address;
-            end
+    ddsu_clock_gate u_gate_transfer (
+        .clk       (ring_clk),
+        .enable    (transfer_start),
+        .scan_en   (scan_en),
+        .gated_clk (transfer_clk)
+    );
+
+    always @(posedge transfer_clk) begin
+        transfer_write <= write_last;
+        transfer_status <= status_header;
+        transfer_data <= {packet_word, ring_in_data};
+        if (read_last) begin
+            transfer_address <= {packet_address[9:8], ring_in_data};
+        end else begin
+            transfer_address <= packet_address;
         end
     end
 
@@ -197,10 +205,22 @@ module ddsu_ring (
         end
     end
 
-    always @(posedge ring_clk) begin
+    wire readback_load;
+    wire readback_clk;
+
+    assign readback_load = ~ring_reset_n | (answer_arrived & ~transfer_write);
+
+    ddsu_clock_gate u_gate_readback (
+        .clk       (ring_clk),
+        .enable    (readback_load),
+        .scan_en   (scan_en),
+        .gated_clk (readback_clk)
+    );
+
+    always @(posedge readback_clk) begin
         if (!ring_reset_n) begin
             readback <= 64'd0;
-        end else if (answer_arrived & ~transfer_write) begin
+        end else begin
             readback <= answer_word;
         end
     end
@@ -306,18 +326,36 @@ module ddsu_ring (
     end
 
     // the bundle is stable while request_sync is high, so it is captured once
-    always @(posedge clk) begin
-        if (transfer_begin) begin
-            table_write <= transfer_write;
-            table_address <= transfer_address;
-            table_write_data <= transfer_data;
-        end
+    wire table_clk;
+    wire answer_load;
+    wire answer_clk;
+
+    ddsu_clock_gate u_gate_table (
+        .clk       (clk),
+        .enable    (transfer_begin),
+        .scan_en   (scan_en),
+        .gated_clk (table_clk)
+    );
+
+    always @(posedge table_clk) begin
+        table_write <= transfer_write;
+        table_address <= transfer_address;
+        table_write_data <= transfer_data;
     end
 
-    always @(posedge clk) begin
+    assign answer_load = (transfer_begin & transfer_status) | (table_done & ~table_write);
+
+    ddsu_clock_gate u_gate_answer (
+        .clk       (clk),
+        .enable    (answer_load),
+        .scan_en   (scan_en),
+        .gated_clk (answer_clk)
+    );
+
+    always @(posedge answer_clk) begin
         if (transfer_begin & transfer_status) begin
             answer <= status_word;
-        end else if (table_done & ~table_write) begin
+        end else begin
             answer <= table_read_data;
         end
     end

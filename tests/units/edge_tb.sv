@@ -128,6 +128,7 @@ module edge_tb;
     ddsu_pack u_pack (
         .clk               (clk),
         .core_reset_n      (core_reset_n),
+        .scan_en           (1'b0),
         .rnd_valid         (rnd_valid),
         .rnd_ready         (rnd_ready),
         .rnd_sqrt          (rnd_sqrt),

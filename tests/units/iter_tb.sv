@@ -65,7 +65,7 @@ module iter_tb;
     wire [11:0] rnd_pref_exp;
 
     ddsu_iter #(.DIGITS_PER_PASS(K)) u_iter (
-        .clk(clk), .core_reset_n(core_reset_n),
+        .clk(clk), .core_reset_n(core_reset_n), .scan_en(1'b0),
         .unp_valid(unp_valid), .unp_slot(unp_slot), .unp_sqrt(unp_sqrt), .unp_rm(unp_rm),
         .unp_tag(unp_tag), .unp_sign(unp_sign), .unp_special(unp_special),
         .unp_special_data(unp_special_data), .unp_special_flags(unp_special_flags),
@@ -83,7 +83,7 @@ module iter_tb;
     );
 
     ddsu_rem #(.DIGITS_PER_PASS(K)) u_rem (
-        .clk(clk), .core_reset_n(core_reset_n),
+        .clk(clk), .core_reset_n(core_reset_n), .scan_en(1'b0),
         .back_grant(back_grant), .back_allowed(back_allowed), .back_valid(back_valid),
         .back_first(back_first), .back_last(back_last), .back_drop_sum(back_drop_sum),
         .back_drop_carry_low(back_drop_carry_low), .back_drop_carry_high(back_drop_carry_high),

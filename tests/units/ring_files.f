@@ -1,5 +1,6 @@
 ../../rtl/ddsu_sync.v
 ../../rtl/ddsu_reset_sync.v
+../../rtl/ddsu_clock_gate.v
 ../../rtl/ddsu_seed_ram.v
 ../../rtl/ddsu_seed.v
 ../../rtl/ddsu_ring.v

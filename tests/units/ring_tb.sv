@@ -72,6 +72,7 @@ module ring_tb;
         .ring_in_data     (ring_in_data),
         .ring_out_valid   (ring_out_valid),
         .ring_out_data    (ring_out_data),
+        .scan_en          (scan_en),
         .clk              (clk),
         .table_reset_n    (table_reset_n),
         .core_reset_n     (core_reset_n),
