@@ -119,7 +119,10 @@ module ddsu_iter #(
     // select stage, shared by both multipliers
     reg  [3*K-1:0] select_a;
     reg  [3*K-1:0] select_b;
+    reg  [3*K-1:0] select_a_den;
+    reg  [3*K-1:0] select_b_den;
     reg         select_integer;
+    reg         select_integer_den;
     reg         select_valid;
     reg         select_first;
     reg         select_last;
@@ -345,15 +348,22 @@ module ddsu_iter #(
     end
 
     // selects are zero between operations so both multipliers idle on zero
+    // each multiplier has its own copy of the selects, which halves their load
     always @(posedge clk) begin
         if (issue_pass) begin
             select_a <= decode_a;
             select_b <= decode_b;
             select_integer <= issue_integer;
+            select_a_den <= decode_a;
+            select_b_den <= decode_b;
+            select_integer_den <= issue_integer;
         end else begin
             select_a <= {3*K{1'b0}};
             select_b <= {3*K{1'b0}};
             select_integer <= 1'b0;
+            select_a_den <= {3*K{1'b0}};
+            select_b_den <= {3*K{1'b0}};
+            select_integer_den <= 1'b0;
         end
         select_first <= grant;
         select_last <= issue_last;
@@ -453,9 +463,9 @@ module ddsu_iter #(
         .scan_en            (scan_en),
         .load               (grant),
         .operand            (denominator_operand),
-        .select_a           (select_a),
-        .select_b           (select_b),
-        .select_integer     (select_integer),
+        .select_a           (select_a_den),
+        .select_b           (select_b_den),
+        .select_integer     (select_integer_den),
         .select_first       (select_first),
         .product_sum        (denominator_sum),
         .product_carry_low  (denominator_carry_low),

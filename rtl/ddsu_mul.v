@@ -66,27 +66,41 @@ module ddsu_mul #(
         .gated_clk (multiplicand_clk)
     );
 
+    // 2M is formed from the operand and held beside M, so the multiple stage starts one
+    // doubling later
+    wire [83:0] operand_single;
+    wire [83:0] operand_shifted;
+    wire [83:0] operand_double;
+    reg  [83:0] multiplicand_double;
+
+    assign operand_single = {4'd0, operand};
+    assign operand_shifted = {operand_single[79:0], 4'd0};
+
     always @(posedge multiplicand_clk) begin
         multiplicand <= operand;
+        multiplicand_double <= operand_double;
     end
 
     // multiples 2M, 4M and 5M need no carry propagation
     assign single = {4'd0, multiplicand};
     assign single_shifted = {single[79:0], 4'd0};
+    assign double = multiplicand_double;
     assign double_shifted = {double[79:0], 4'd0};
 
     genvar g;
     generate
         for (g = 0; g < 21; g = g + 1) begin : multiple
+            wire [3:0] operand_digit = operand_single[4*g +: 4];
+            wire [3:0] operand_below = operand_shifted[4*g +: 4];
+            wire [4:0] twice = {operand_digit, 1'b0};
+            wire [4:0] twice_units = (twice >= 5'd10) ? (twice - 5'd10) : twice;
             wire [3:0] digit = single[4*g +: 4];
             wire [3:0] below = single_shifted[4*g +: 4];
             wire [3:0] double_digit = double[4*g +: 4];
             wire [3:0] double_below = double_shifted[4*g +: 4];
-            wire [4:0] twice = {digit, 1'b0};
             wire [4:0] twice_double = {double_digit, 1'b0};
-            wire [4:0] twice_units = (twice >= 5'd10) ? (twice - 5'd10) : twice;
             wire [4:0] twice_double_units = (twice_double >= 5'd10) ? (twice_double - 5'd10) : twice_double;
-            assign double[4*g +: 4] = twice_units[3:0] + {3'd0, (below >= 4'd5)};
+            assign operand_double[4*g +: 4] = twice_units[3:0] + {3'd0, (operand_below >= 4'd5)};
             assign quad[4*g +: 4] = twice_double_units[3:0] + {3'd0, (double_below >= 4'd5)};
             assign five[4*g +: 4] = {1'b0, below[3:1]} + (digit[0] ? 4'd5 : 4'd0);
         end

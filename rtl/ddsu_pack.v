@@ -248,7 +248,7 @@ module ddsu_pack (
     reg [63:0] stage2_special_data;
     reg [4:0]  stage2_flags;
     reg [63:0] stage2_coefficient;
-    reg [3:0]  stage2_drop;
+    reg [15:0] stage2_drop;
     reg [9:0]  stage2_exponent;
     reg        stage2_overflow;
     reg        stage2_infinity;
@@ -267,7 +267,7 @@ module ddsu_pack (
         stage2_special <= stage1_special;
         stage2_special_data <= stage1_special_data;
         stage2_coefficient <= rounded;
-        stage2_drop <= drop;
+        stage2_drop <= {4{drop}};
         stage2_exponent <= exponent;
         stage2_overflow <= overflow;
         stage2_infinity <= overflow_to_infinity;
@@ -284,7 +284,14 @@ module ddsu_pack (
     wire [63:0] finite_word;
     wire [63:0] result_word;
 
-    assign coefficient = stage2_coefficient >> {stage2_drop, 2'b00};
+    // four copies of the drop count each steer four digits of the shift, to keep their load low
+    genvar quarter;
+    generate
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_drop
+            wire [63:0] quarter_shifted = stage2_coefficient >> {stage2_drop[4*quarter +: 4], 2'b00};
+            assign coefficient[16*quarter +: 16] = quarter_shifted[16*quarter +: 16];
+        end
+    endgenerate
     assign combination = (coefficient[63:60] > 4'd7) ? {2'b11, stage2_exponent[9:8], coefficient[60]} : {stage2_exponent[9:8], coefficient[62:60]};
     assign finite_word = {stage2_sign,
                           combination,

@@ -62,6 +62,33 @@ module ddsu_rem #(
         end
     end
 
+    // carry rules of a digit plus 0 to 3, written for digits of at most 9 so that the
+    // carry chain starts from a few gates instead of a full add
+    function carry_out;
+        input [3:0] digit;
+        input       high;
+        input       low;
+        reg         at_least_7;
+        begin
+            at_least_7 = digit[3] | (digit[2] & digit[1] & digit[0]);
+            carry_out = (high & (digit[3] | (low & at_least_7))) | (low & digit[3] & digit[0]);
+        end
+    endfunction
+
+    function carry_through;
+        input [3:0] digit;
+        input       high;
+        input       low;
+        begin
+            case ({high, low})
+                2'b00: carry_through = digit == 4'd9;
+                2'b01: carry_through = digit == 4'd8;
+                2'b10: carry_through = digit == 4'd7;
+                default: carry_through = digit == 4'd6;
+            endcase
+        end
+    endfunction
+
     // exact low product digits, one pass at a time
     reg  [4*KP-1:0] product_low;
     reg             low_carry;
@@ -71,6 +98,8 @@ module ddsu_rem #(
     reg  [K:0]      pass_carry;
     reg  [K-1:0]    g;
     reg  [K-1:0]    p;
+    reg  [4*K-1:0]  pass_plain;
+    reg  [4*K-1:0]  pass_next;
     reg  [4*K-1:0]  pass_digits;
     reg  [4:0]      pass_value;
     wire [K-1:0]    pass_carry_low;
@@ -79,12 +108,19 @@ module ddsu_rem #(
     assign pass_carry_low = {back_drop_carry_low, 1'b0};
     assign pass_carry_high = {back_drop_carry_high, 1'b0};
 
+    // each digit is formed for both carries while the carries resolve
     always @* begin
         for (i = 0; i < K; i = i + 1) begin
             pass_total[5*i +: 5] = {1'b0, back_drop_sum[4*i +: 4]}
                 + {3'd0, pass_carry_high[i], pass_carry_low[i]};
-            pass_generate[i] = pass_total[5*i +: 5] >= 5'd10;
-            pass_propagate[i] = pass_total[5*i +: 5] == 5'd9;
+            pass_generate[i] = carry_out(back_drop_sum[4*i +: 4], pass_carry_high[i], pass_carry_low[i]);
+            pass_propagate[i] = carry_through(back_drop_sum[4*i +: 4], pass_carry_high[i], pass_carry_low[i]);
+            pass_value = pass_total[5*i +: 5];
+            pass_value = (pass_value >= 5'd10) ? (pass_value - 5'd10) : pass_value;
+            pass_plain[4*i +: 4] = pass_value[3:0];
+            pass_value = pass_total[5*i +: 5] + 5'd1;
+            pass_value = (pass_value >= 5'd10) ? (pass_value - 5'd10) : pass_value;
+            pass_next[4*i +: 4] = pass_value[3:0];
         end
         g = pass_generate;
         p = pass_propagate;
@@ -95,9 +131,7 @@ module ddsu_rem #(
         end
         pass_carry = {g, low_carry & ~back_first};
         for (i = 0; i < K; i = i + 1) begin
-            pass_value = pass_total[5*i +: 5] + {4'd0, pass_carry[i]};
-            pass_value = (pass_value >= 5'd10) ? (pass_value - 5'd10) : pass_value;
-            pass_digits[4*i +: 4] = pass_value[3:0];
+            pass_digits[4*i +: 4] = pass_carry[i] ? pass_next[4*i +: 4] : pass_plain[4*i +: 4];
         end
     end
 
@@ -142,6 +176,7 @@ module ddsu_rem #(
     reg  [11:0] b_pref_exp;
     reg  [67:0] b_quotient;
     reg  [67:0] b_quotient_less;
+    reg  [4:0]  b_group_zero;
     reg         b_negative;
     reg         b_zero;
 
@@ -213,65 +248,86 @@ module ddsu_rem #(
         a_exp <= back_exp;
         a_pref_exp <= back_pref_exp;
         a_quotient <= back_quotient;
-        a_reference <= back_reference;
+        a_reference <= back_sqrt ? back_reference : {back_reference[15:0], 8'd0};
     end
 
     // remainder = reference - low product, modulo 10^20
-    wire [79:0] reference;
+    // a_reference holds digits 14 to 19 of the reference, already placed for divide or square root,
+    // so the operation bit stays off this path. Digits 0 to 13 of the reference are zero.
     wire [79:0] low;
-    reg  [99:0] difference_total;
-    reg  [19:0] difference_generate;
-    reg  [19:0] difference_propagate;
-    reg  [19:0] dg;
-    reg  [19:0] dp;
-    reg  [20:0] difference_carry;
-    reg  [4:0]  difference_value;
-    reg  [3:0]  remainder_top;
+    wire        low_nonzero;
+    reg  [4:0]  borrow_generate;
+    reg  [4:0]  borrow_propagate;
+    reg  [4:0]  bg;
+    reg  [4:0]  bp;
+    wire        top_borrow;
+    wire [3:0]  reference_top;
+    wire [3:0]  low_top;
+    wire [4:0]  top_plain;
+    wire [4:0]  top_less;
+    wire        negative_plain;
+    wire        negative_less;
     wire        negative;
     wire        zero;
 
-    assign reference = a_sqrt ? {a_reference, 56'd0} : {a_reference[15:0], 64'd0};
     assign low = product_low[79:0];
+    assign low_nonzero = low[55:0] != 56'd0;
 
+    // borrow into digit 19, with the borrow out of digit 13 taken as any low digit below
     always @* begin
-        for (i = 0; i < 20; i = i + 1) begin
-            difference_total[5*i +: 5] = {1'b0, reference[4*i +: 4]} + {1'b0, 4'd9 - low[4*i +: 4]};
-            difference_generate[i] = difference_total[5*i +: 5] >= 5'd10;
-            difference_propagate[i] = difference_total[5*i +: 5] == 5'd9;
+        for (i = 0; i < 5; i = i + 1) begin
+            borrow_generate[i] = a_reference[4*i +: 4] < low[4*i+56 +: 4];
+            borrow_propagate[i] = a_reference[4*i +: 4] == low[4*i+56 +: 4];
         end
-        dg = difference_generate;
-        dp = difference_propagate;
-        dg[0] = dg[0] | dp[0];
-        for (distance = 1; distance < 20; distance = distance * 2) begin
-            dg = dg | (dp & (dg << distance));
-            dp = dp & (dp << distance);
+        bg = borrow_generate;
+        bp = borrow_propagate;
+        bg[0] = bg[0] | (bp[0] & low_nonzero);
+        for (distance = 1; distance < 5; distance = distance * 2) begin
+            bg = bg | (bp & (bg << distance));
+            bp = bp & (bp << distance);
         end
-        difference_carry = {dg, 1'b1};
-        difference_value = difference_total[99:95] + {4'd0, difference_carry[19]};
-        remainder_top = (difference_value >= 5'd10) ? (difference_value[3:0] - 4'd10) : difference_value[3:0];
     end
 
-    // |remainder| stays below 10^19, so a top digit of 5 or more means negative
-    assign negative = remainder_top >= 4'd5;
-    assign zero = (reference == low);
+    assign top_borrow = bg[4];
 
-    // q - 1: borrow through the trailing zeros
-    reg  [17:0] zero_below;
-    reg  [71:0] quotient_less;
+    // top digit for both borrows, then select
+    assign reference_top = a_reference[23:20];
+    assign low_top = low[79:76];
+    assign top_plain = {1'b0, reference_top} + 5'd10 - {1'b0, low_top};
+    assign top_less = {1'b0, reference_top} + 5'd9 - {1'b0, low_top};
+    assign negative_plain = ((top_plain >= 5'd5) & (top_plain < 5'd10)) | (top_plain >= 5'd15);
+    assign negative_less = ((top_less >= 5'd5) & (top_less < 5'd10)) | (top_less >= 5'd15);
+
+    // |remainder| stays below 10^19, so a top digit of 5 or more means negative
+    assign negative = top_borrow ? negative_less : negative_plain;
+    assign zero = ~low_nonzero & (low[79:56] == a_reference);
+
+    // q - 1 in groups of three digits
+    // each group is decremented as if the borrow reached it, and the borrow between groups
+    // is resolved after stage b, so neither half holds the whole 17-digit borrow chain.
+    reg  [16:0] digit_zero;
+    reg  [16:0] local_below;
+    reg  [67:0] quotient_less;
+    reg  [4:0]  group_zero;
 
     always @* begin
-        zero_below[0] = 1'b1;
-        for (i = 1; i < 18; i = i + 1) begin
-            zero_below[i] = zero_below[i-1] & (a_quotient[4*i-4 +: 4] == 4'd0);
-        end
-        for (i = 0; i < 18; i = i + 1) begin
-            if (!zero_below[i]) begin
+        for (i = 0; i < 17; i = i + 1) begin
+            digit_zero[i] = a_quotient[4*i +: 4] == 4'd0;
+            if (i % 3 == 0) begin
+                local_below[i] = 1'b1;
+            end else begin
+                local_below[i] = local_below[i-1] & digit_zero[i-1];
+            end
+            if (!local_below[i]) begin
                 quotient_less[4*i +: 4] = a_quotient[4*i +: 4];
-            end else if (a_quotient[4*i +: 4] == 4'd0) begin
+            end else if (digit_zero[i]) begin
                 quotient_less[4*i +: 4] = 4'd9;
             end else begin
                 quotient_less[4*i +: 4] = a_quotient[4*i +: 4] - 4'd1;
             end
+        end
+        for (i = 0; i < 5; i = i + 1) begin
+            group_zero[i] = digit_zero[3*i] & digit_zero[3*i+1] & digit_zero[3*i+2];
         end
     end
 
@@ -286,9 +342,24 @@ module ddsu_rem #(
         b_exp <= a_exp;
         b_pref_exp <= a_pref_exp;
         b_quotient <= a_quotient[67:0];
-        b_quotient_less <= quotient_less[67:0];
+        b_quotient_less <= quotient_less;
+        b_group_zero <= group_zero;
         b_negative <= negative;
         b_zero <= zero;
+    end
+
+    // borrow into each group from the groups below
+    reg  [5:0]  group_borrow;
+    reg  [67:0] corrected;
+
+    always @* begin
+        group_borrow[0] = 1'b1;
+        for (i = 1; i < 6; i = i + 1) begin
+            group_borrow[i] = group_borrow[i-1] & b_group_zero[i-1];
+        end
+        for (i = 0; i < 17; i = i + 1) begin
+            corrected[4*i +: 4] = (b_negative & group_borrow[i/3]) ? b_quotient_less[4*i +: 4] : b_quotient[4*i +: 4];
+        end
     end
 
     // correction: negative remainder gives q - 1
@@ -302,7 +373,7 @@ module ddsu_rem #(
         rnd_special_flags <= b_special_flags;
         rnd_exp <= b_exp;
         rnd_pref_exp <= b_pref_exp;
-        rnd_coeff <= b_negative ? b_quotient_less : b_quotient;
+        rnd_coeff <= corrected;
         rnd_sticky <= ~b_zero;
     end
 
