@@ -1,5 +1,5 @@
-DIGITS_PER_PASS ?= 4
-FLOW_NAME := $(if $(filter 4,$(DIGITS_PER_PASS)),flow,flow-k$(DIGITS_PER_PASS))
+DIGITS_PER_PASS ?= 6
+FLOW_NAME := $(if $(filter 6,$(DIGITS_PER_PASS)),flow,flow-k$(DIGITS_PER_PASS))
 FLOW_BUILD := $(CURDIR)/build/$(FLOW_NAME)
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results/asap7/ddsu/base
@@ -80,3 +80,23 @@ ci-flow: $(PLACE_STAMP)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# model self-tests: reference answers, the numerics bound over every table interval, the schedule
+.PHONY: model-check function-check ci
+model-check:
+	python3 model/test_model.py
+	python3 model/datapath.py bound
+	python3 model/schedule.py
+
+# the sign-off command's checks that need only the sources
+function-check:
+	signoff run signoff/ddsu.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+
+# the test command: the function checks run beside the flow through placement
+ci:
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory -j 2 function-check ci-flow
+	$(MAKE) --no-print-directory equiv early
+
+
+include flow/backend.mk

@@ -613,7 +613,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=("sweep", "bound", "all", "vectors"))
     parser.add_argument("output", nargs="?")
-    parser.add_argument("-k", type=int, default=4)
+    parser.add_argument("-k", type=int, default=6)
     parser.add_argument("--table", default=os.path.join(HERE, "seed_table.hex"))
     parser.add_argument("--per-interval", type=int, default=8)
     parser.add_argument("--count", type=int, default=3000)

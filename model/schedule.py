@@ -16,6 +16,7 @@ import sys
 UNPACK_DELAY = 2
 SEED_DELAY = 3
 PACK_DELAY = 3
+DIGITS_PER_PASS = 6
 LATENCY_BOUND = 56
 INTERVAL_BOUND = 28
 
@@ -267,7 +268,7 @@ def main():
         met = divide <= LATENCY_BOUND and mean <= INTERVAL_BOUND
         print("%2d %13d %13d %15.2f %15.2f %15.2f  %s" % (k, divide, root, mean, mixed, roots,
                                                          "meets 56 and 28" if met else "misses"))
-        if k == 4:
+        if k == DIGITS_PER_PASS:
             ok &= met
     return 0 if ok else 1
 

@@ -1,5 +1,5 @@
 module ddsu #(
-    parameter DIGITS_PER_PASS = 4
+    parameter DIGITS_PER_PASS = 6
 ) (
     input  wire        clk,
     input  wire        rst_n,
