@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/ddsu.v"
-def = "build/flow/results/asap7/ddsu/base/6_final.def"
-gds = "build/flow/results/asap7/ddsu/base/6_final.gds"
+def = "build/flow/results/asap7/ddsu/eco/6_final.def"
+gds = "build/flow/results/asap7/ddsu/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,131 @@
+# router options that only the installed tool takes come from tools/tools.mk
+CTS_TOOL_ARGS ?=
+ECO_TOOL_ARGS ?=
+
+# stage settings on the stock flow
+# CTS_ARGS replaces the flow's own tree options, so the clock tree hook sets
+# the buffer list itself.
+BACKEND_SETTINGS = \
+	PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
+	POST_CTS_TCL=$(CURDIR)/flow/cts.tcl \
+	SKIP_CTS_REPAIR_TIMING=1 \
+	CTS_ARGS="-sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)" \
+	PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+	SKIP_ANTENNA_REPAIR=1
+
+# parasitics for the ECO round, as {corner file} pairs of the flow's corners
+# (slow fast); empty extracts the routed design afresh
+ECO_SPEF ?=
+
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/ddsu/eco
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEW_CORNERS := SS TT FF
+
+CTS_KEY := $(call key,$(PLACE_KEY) $(BACKEND_SETTINGS),flow/cts.tcl)
+ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl)
+FINAL_KEY := $(call key,$(ROUTE_KEY) final,/dev/null)
+ECO_KEY := $(call key,$(FINAL_KEY) $(ECO_SPEF) $(ECO_TOOL_ARGS),flow/eco.tcl $(filter-out slow fast,$(ECO_SPEF)))
+VIEWS_KEY := $(call key,$(ECO_KEY) $(VIEW_CORNERS),flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+
+CTS_STAMP := $(STAMPS)/cts-$(CTS_KEY)
+ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_KEY)
+FINAL_STAMP := $(STAMPS)/final-$(FINAL_KEY)
+ECO_STAMP := $(STAMPS)/eco-$(ECO_KEY)
+VIEWS_STAMP := $(STAMPS)/views-$(VIEWS_KEY)
+
+.PHONY: cts route final eco views signoff
+.PHONY: check-clock-report check-slvt-share check-outline check-scan-sim check-fourstate-sim
+
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+eco: $(ECO_STAMP)
+views: $(VIEWS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/views-*
+	$(ORFS) $(BACKEND_SETTINGS) do-4_1_cts do-4_cts
+	DEF_INPUT=$(RESULTS)/4_cts.odb DEF_OUTPUT=$(RESULTS)/4_cts.def $(WRITE_DEF)
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/views-*
+	$(ORFS) $(BACKEND_SETTINGS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DEF_INPUT=$(RESULTS)/5_route.odb DEF_OUTPUT=$(RESULTS)/5_route.def $(WRITE_DEF)
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/views-*
+	$(ORFS) $(BACKEND_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+# the ECO round works on a copy in a variant of its own, then the flow's final
+# report and GDS merge run there again
+$(ECO_STAMP): | $(FINAL_STAMP)
+	rm -f $(STAMPS)/eco-* $(STAMPS)/views-*
+	rm -rf $(ECO_RESULTS) $(FLOW_BUILD)/logs/asap7/ddsu/eco $(FLOW_BUILD)/reports/asap7/ddsu/eco $(FLOW_BUILD)/objects/asap7/ddsu/eco
+	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_INPUT=$(RESULTS)/6_final.odb ECO_INPUT_SDC=$(RESULTS)/6_final.sdc \
+		ECO_SPEF="$(ECO_SPEF)" ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)"
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
+
+# hand-off views, one timing corner a session
+# The timing models are written from constraints without driving cells, which
+# would otherwise count into every arc of the model.
+$(VIEWS_STAMP): | $(ECO_STAMP)
+	rm -f $(STAMPS)/views-*
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/model
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/model/func.sdc
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DESIGN=$(ECO_RESULTS)/6_final.odb \
+			VIEW_SDC=$(VIEWS_DIR)/model/func.sdc VIEW_DIR=$(VIEWS_DIR) || exit 1; \
+	done
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/ddsu.gds
+	touch $@
+
+# sign-off: the command once, then the project's own checks; every check runs
+# and any failure fails the target
+OWN_CHECKS := clock-report slvt-share outline scan-sim fourstate-sim
+SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
+
+signoff: $(VIEWS_STAMP)
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/ddsu.toml || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix check-,$(OWN_CHECKS)) || echo "own checks" >> $(SIGNOFF_FAILED)
+	if [ -f $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi
+
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_LEF_DIR)/fakeram_256x64.lef
+
+check-clock-report: | $(ECO_STAMP)
+	test -f scripts/clock_report.tcl
+	$(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+		RUN_LOG_NAME_STEM=clock_report \
+		'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
+		DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/constraints/func.sdc SPEF=$(ECO_RESULTS)/6_final.spef
+
+check-slvt-share: | $(ECO_STAMP)
+	test -f scripts/slvt_share.py
+	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.def
+
+check-outline: | $(ECO_STAMP)
+	test -f scripts/outline_check.py
+	python3 scripts/outline_check.py $(RESULTS)/2_floorplan.def $(PLATFORM_LEFS)
+
+check-scan-sim: | $(ECO_STAMP)
+	test -f tools/sim.mk
+	$(MAKE) --no-print-directory -f tools/sim.mk scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
+
+check-fourstate-sim:
+	test -f tools/sim.mk
+	$(MAKE) --no-print-directory -f tools/sim.mk fourstate-sim
