@@ -25,3 +25,9 @@ WRITE_DEF = $(PNR_EXE) -exit tools/write_def.tcl
 FLOW_CHECKS = $(PNR_EXE) -exit flow/checks.tcl
 FLOW_REPORT = $(PNR_EXE) -threads 8 -exit flow/report.tcl
 ON_DB = $(PNR_EXE) -exit tools/run_on_db.tcl
+
+# the tree builder spends skew on timing unless it is bounded
+CTS_TOOL_ARGS = -max_skew 30
+
+# ECO repairs touch only the failing paths
+ECO_TOOL_ARGS = -few_cells
