@@ -100,3 +100,5 @@ ci:
 
 
 include flow/backend.mk
+include tools/equiv.mk
+include tools/sim.mk

@@ -57,6 +57,11 @@ proc place_near_port {buffer port} {
 }
 
 # the net that a scan input drives behind its port buffer, with a buffer added if it has none
+# bus brackets in a new name would be escaped in the netlist and lost in the parasitics
+proc plain_name {port} {
+    return [string map {[ _ ] {}} $port]
+}
+
 proc behind_input {port} {
     upvar block block db db
     set net [[$block findBTerm $port] getNet]
@@ -65,8 +70,8 @@ proc behind_input {port} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_buffer_$port]
-    set inner [odb::dbNet_create $block scan_net_$port]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_buffer_[plain_name $port]]
+    set inner [odb::dbNet_create $block scan_net_[plain_name $port]]
     place_near_port $buffer $port
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
@@ -82,8 +87,8 @@ proc driver_of_output {port} {
     }
     set driver [$output getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} {
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_buffer_$port]
-        set tie [odb::dbNet_create $block scan_net_$port]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_buffer_[plain_name $port]]
+        set tie [odb::dbNet_create $block scan_net_[plain_name $port]]
         place_near_port $buffer $port
         $output disconnect
         $output connect $tie

@@ -44,8 +44,8 @@ reason = "table acknowledge, core to ring through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_reset_n"]
-reason = "the synchronized ring reset enters the core through u_table_reset and becomes the table reset"
+from = ["u_ring_reset.u_stage1"]
+reason = "the synchronized ring reset enters the core through the two flops of u_table_reset and becomes the table reset"
 
 [[crossing]]
 scheme = "qualified"
