@@ -9,3 +9,29 @@ scan-sim:
 
 fourstate-sim:
 	SIM_THREADS=$(SIM_THREADS) tools/sim/fourstate_sim.sh $(CHECKS_DIR)/fourstate
+
+# unit tests, each in a folder of its own
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_DIR := $(CHECKS_DIR)/units
+UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
+
+.PHONY: unit-tests unit-iter unit-edge unit-ring
+unit-tests: unit-iter unit-edge unit-ring
+
+unit-iter:
+	mkdir -p $(UNIT_DIR)/iter
+	$(UNIT_SIM) tests/units/iter_tb.sv rtl/ddsu_iter.v rtl/ddsu_mul.v rtl/ddsu_rem.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
+		--top iter_tb -G K=$(DIGITS_PER_PASS) +stall=40 > $(UNIT_DIR)/iter/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/iter/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/iter/sim.log
+
+unit-edge:
+	mkdir -p $(UNIT_DIR)/edge
+	python3 tests/units/edge_stimulus.py --out $(UNIT_DIR)/edge/stimulus.hex
+	$(UNIT_SIM) tests/units/edge_tb.sv rtl/ddsu_issue.v rtl/ddsu_unpack.v rtl/ddsu_pack.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
+		--top edge_tb +stimulus=$(UNIT_DIR)/edge/stimulus.hex > $(UNIT_DIR)/edge/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/edge/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/edge/sim.log
+
+unit-ring:
+	mkdir -p $(UNIT_DIR)/ring
+	cd tests/units && $(UNIT_SIM) -F ring_kit.f --top ring_tb > $(CURDIR)/$(UNIT_DIR)/ring/sim.log 2>&1 || { tail -20 $(CURDIR)/$(UNIT_DIR)/ring/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/ring/sim.log
