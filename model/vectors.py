@@ -3,6 +3,7 @@ import argparse
 import os
 import random
 import sys
+from math import isqrt
 
 import ddsu_model
 import dpd
@@ -136,6 +137,65 @@ def special_operands():
     ]
 
 
+def pattern_declet(rng, pattern):
+    # bit 2 of pattern makes the hundreds digit 8 or 9, bit 1 the tens, bit 0 the units
+    digits = [rng.choice((8, 9)) if pattern >> (2 - i) & 1 else rng.randrange(8) for i in range(3)]
+    return 100 * digits[0] + 10 * digits[1] + digits[2]
+
+
+def nan_payloads(rng):
+    # every declet position sees all eight patterns of large digits, twice
+    payloads = []
+    for stride in (1, 3):
+        for k in range(8):
+            payloads.append(sum(pattern_declet(rng, (k + stride * n) % 8) * 1000 ** n for n in range(5)))
+    return payloads
+
+
+def nan_word(rng, sign, payload, signalling, position=None):
+    word = nan(sign, payload, signalling)
+    if rng.random() < 0.5:
+        word |= rng.randrange(1, 0x80) << 50
+    if position is not None:
+        # a non-canonical declet, all digits 8 or 9 with bits p and q set
+        shift = 10 * position
+        word &= ~(0x3FF << shift)
+        word |= (rng.choice(LARGE_DECLETS) | rng.randint(1, 3) << 8) << shift
+    return word
+
+
+def nan_payload_vectors():
+    rng = random.Random(2102)
+    payloads = nan_payloads(rng)
+    words = []
+    for payload in payloads:
+        words.append((payload, None))
+    for position in range(5):
+        words.append((rng.randrange(10 ** 15), position))
+    lines = []
+    n = 0
+    for index, (payload, position) in enumerate(words):
+        other, other_position = words[(index + 7) % len(words)]
+        quiet = nan_word(rng, rng.randrange(2), payload, False, position)
+        signalling = nan_word(rng, rng.randrange(2), payload, True, position)
+        other_quiet = nan_word(rng, rng.randrange(2), other, False, other_position)
+        other_signalling = nan_word(rng, rng.randrange(2), other, True, other_position)
+        finite = random_operand(rng, -40, 40, noncanonical=0.2)
+        pairs = [
+            (finite, quiet), (finite, signalling), (quiet, finite), (signalling, finite),
+            (other_quiet, signalling), (signalling, other_quiet), (quiet, other_quiet),
+            (other_signalling, signalling), (INFINITY | rng.randrange(2) << 63, quiet),
+            (dpd.finite(rng.randrange(2), 0, rng.randint(-398, 369)), signalling),
+        ]
+        for word_a, word_b in pairs:
+            lines.append(line(word_a, word_b, 0, n % 8))
+            n += 1
+        for word_a in (quiet, signalling):
+            lines.append(line(word_a, 0, 1, n % 8))
+            n += 1
+    return lines
+
+
 def special_vectors():
     operands = special_operands()
     lines = []
@@ -147,7 +207,7 @@ def special_vectors():
     for word_a in operands:
         for rm in range(8):
             lines.append(line(word_a, 0, 1, rm))
-    return lines
+    return lines + nan_payload_vectors()
 
 
 def table_divisor(rng, index):
@@ -268,6 +328,22 @@ def exact_vectors():
     return lines
 
 
+def borrow_quotient(rng, zeros):
+    # the 17-digit truncated quotient plus one ends in exactly zeros zeros, and lies less than 0.1 above the quotient
+    while True:
+        divisor = random_coefficient(rng, 16)
+        target = rng.randrange(10 ** (16 - zeros), 10 ** (17 - zeros)) * 10 ** zeros
+        if target // 10 ** zeros % 10 == 0:
+            continue
+        for scale in (10 ** 16, 10 ** 17):
+            dividend = (target * divisor - 1) // scale
+            if digits_of(dividend) != 16 or (dividend < divisor) != (scale == 10 ** 17):
+                continue
+            gap = target * divisor - dividend * scale
+            if 0 < 10 * gap <= divisor:
+                return dividend, divisor
+
+
 def range_vectors():
     rng = random.Random(4004)
     lines = []
@@ -356,6 +432,15 @@ def range_vectors():
             for rm in range(8):
                 lines.append(line(word_a | sign << 63, word_b, 0, rm))
 
+    # quotients just below a round number, so the correction to q - 1 borrows through the zeros
+    for zeros in range(1, 15):
+        for n in range(2):
+            dividend, divisor = borrow_quotient(rng, zeros)
+            word_a = dpd.finite(rng.randrange(2), dividend, rng.randint(-20, 20))
+            word_b = dpd.finite(rng.randrange(2), divisor, rng.randint(-20, 20))
+            for rm in (zeros % 8, (zeros + 4 * n + 3) % 8):
+                lines.append(line(word_a, word_b, 0, rm))
+
     # square roots at the ends of the range
     for word_a in (max_finite, tiny, dpd.finite(0, 10 ** 15, -398), dpd.finite(0, 1, 369),
                    dpd.finite(0, 4, -398), dpd.finite(0, 10, -399 + 1), dpd.finite(0, 0, 369)):
@@ -394,6 +479,73 @@ def sqrt_vectors():
         low, high = (-40, 40) if rng.random() < 0.75 else (-398, 369)
         word = random_operand(rng, low, high, sign=0)
         lines.append(line(word, 0, 1, n % 8))
+    return lines + carry_root_vectors()
+
+
+def borrow_radicand(rng, zeros, odd):
+    # as borrow_quotient for the root, which can end in at most 7 (8 for odd) zeros this way
+    low, high = (31622776601683794, 10 ** 17) if odd else (10 ** 16, 31622776601683793)
+    scale = 10 ** (18 if odd else 17)
+    while True:
+        target = rng.randrange(low, high) // 10 ** zeros * 10 ** zeros
+        if target // 10 ** zeros % 10 == 0 or target <= low:
+            continue
+        coefficient = (target * target - 1) // scale
+        gap = target * target - coefficient * scale
+        if digits_of(coefficient) == 16 and isqrt(coefficient * scale) == target - 1 and 5 * gap <= target:
+            return coefficient
+
+
+def carry_radicand(rng, nines, odd):
+    # a 16-digit root ending in exactly nines nines, with the dropped part above one half where it can be
+    low, high = (10 ** 15, 3162277660168379) if odd else (3162277660168380, 10 ** 16 - 1)
+    scale = 10 ** (15 if odd else 16)
+    # an even exponent with 8 or more nines leaves a radicand just below a square, so only toward +inf carries
+    half = odd or nines < 8
+    while True:
+        root = rng.randrange(low, high) // 10 ** nines * 10 ** nines + 10 ** nines - 1
+        if root // 10 ** nines % 10 == 9 or not low <= root <= high:
+            continue
+        coefficient = (4 * root + (3 if half else 2)) ** 2 // 16 // scale
+        for step in range(-3, 4):
+            candidate = coefficient + step
+            scaled = candidate * scale
+            remainder = scaled - root * root
+            if isqrt(scaled) == root and remainder > (root if half else 0) and digits_of(candidate) == 16:
+                return candidate
+
+
+def carry_root_vectors():
+    rng = random.Random(5105)
+    lines = []
+
+    # 9999999999999999E(even) rounds up to a power of ten, toward +inf only
+    exponents = [-398, -16, -14, -2, 0, 2, 368] + [2 * rng.randint(-199, 184) for _ in range(5)]
+    for exponent in exponents:
+        word = dpd.finite(0, MAX_COEFFICIENT, exponent)
+        if exponent in (-14, 2):
+            word = make_noncanonical(rng, word)
+        for rm in range(8):
+            lines.append(line(word, 0, 1, rm))
+
+    # roots whose rounding carries through 1 to 15 nines
+    for nines in range(1, 16):
+        for odd in (False, True):
+            coefficient = carry_radicand(rng, nines, odd)
+            exponent = 2 * rng.randint(-150, 150) + odd
+            word = dpd.finite(0, coefficient, exponent)
+            for rm in (0, 2, 4, 1 + 2 * rng.randrange(2)):
+                lines.append(line(word, 0, 1, rm))
+
+    # roots just below a round number, as for the quotients in range.hex
+    for odd in (False, True):
+        for zeros in range(1, 9 if odd else 8):
+            coefficient = borrow_radicand(rng, zeros, odd)
+            # the leading digit's exponent is even for the odd scaling
+            exponent = 2 * rng.randint(-150, 150) + (0 if odd else 1)
+            word = dpd.finite(0, coefficient, exponent)
+            for rm in (zeros % 8, (zeros + 3) % 8):
+                lines.append(line(word, 0, 1, rm))
     return lines
 
 

@@ -872,6 +872,17 @@ module ddsu_tb;
     ring_send(bytes_of1(header(OP_STATUS, 1'b0, 4'd0)));
     last_transfer_cycle = last_byte_cycle;
     check_status(64'h21, '1, "status after an overrun");
+
+    // the read-back register keeps the status through a later table write
+    ring_write(spare[0], image[spare[0]]);
+    ring_read(flag, word);
+    if (flag != 8'h01 || word != 64'h21)
+      fail($sformatf("read after a table write that followed a status request: flag %h data %h, expected 01 and 21",
+                     flag, word));
+    ring_idle(10);
+    ring_read(flag, word);
+    if (flag != 8'h01 || word != 64'h21)
+      fail($sformatf("second read after a table write: flag %h data %h, expected 01 and 21", flag, word));
     ring_reset_pulse(2);
     ring_step();
     ring_wait_armed();
