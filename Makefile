@@ -90,7 +90,7 @@ model-check:
 
 # the sign-off command's checks that need only the sources
 function-check:
-	signoff run signoff/ddsu.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+	signoff run signoff/ddsu.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
 # the test command: the function checks run beside the flow through placement
 ci:

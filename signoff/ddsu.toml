@@ -96,3 +96,8 @@ input_ns = [0.0, 2.25]
 [[timing.port]]
 name = "ring_scan_out"
 output_ns = [0.0, 2.25]
+
+# power and drop are taken over the back-to-back divides of the workload run, not its idle boot
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is the
+worst over both modes at the corner named, in ps; hold is the worst hold
+slack. Overflow is the global router's count of gcell edges over capacity
+after its last pass. DRC counts router violations and sign-off DRC rules
+beyond those that stock blocks break. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 9 7 7 10 10 13 12
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01
+     - 536eeb0
+     - placement, k = 3, 4, 5
+     - +2.1, +6.2, +16.7
+     - 0
+     - +0.9, +1.6, +2.2
+     - not routed
+     - not run
+     - 12,110 at k = 4
+     - r01-size.rst
+   * - 02
+     - 536eeb0
+     - placement, k = 6 (make variable)
+     - -70.4
+     - -70.4
+     - +2.1
+     - not routed
+     - not run
+     - 13,276
+     - r02-k6-place.rst
+   * - 03
+     - bc90763
+     - GDS, ECO, full sign-off
+     - +38.2
+     - 0
+     - +6.8
+     - not recorded
+     - 0, 0
+     - 12,802
+     - r03-first-signoff.rst
