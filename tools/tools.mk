@@ -10,8 +10,9 @@ STA_EXE := $(shell command -v openroad)
 SYNTH_NETLIST = $(SYNTH_DIR)/ddsu.v
 SYNTH_CMD = $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(DIGITS_PER_PASS) > $(SYNTH_DIR)/synth.log 2>&1
 
-# the stock flow on the synthesized netlist, with the project's hooks from flow/config.mk
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stock flow on the synthesized netlist, with the project's hooks from flow/config.mk; its
+# stages run one at a time even under make -j, since each reads the one before
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
