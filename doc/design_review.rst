@@ -22,13 +22,14 @@ last column names the test or run that covers the case now.
        (3.236360995016268 / 1.078786998338756 = 3).
      - high
      - q is N3 rounded to 17 digits, which is T or T + 1 while
-       |N3 - N/D| stays below half a unit of digit 17. The remainder of
+       abs(N3 - N/D) stays below half a unit of digit 17. The remainder of
        the multiply-back corrects q down by one where it is negative and
        sets sticky where it is not zero. doc/plan.rst, Numerics, proves
        the bound over every table interval.
-     - ``model/datapath.py`` sweep over the 900 intervals; bench run
+     - ``model/datapath.py sweep`` over the 900 intervals; bench run
        ``test=exact`` (x/x in every interval, b*m/b, 6/3, 1/8, powers of
-       two, perfect squares in five modes)
+       two, near-ties at digit 17, in five modes); bench run
+       ``test=sqrt`` (perfect squares in five modes)
    * - R2
      - The square root of 3 toward positive infinity must give
        1.732050807568878, but the General Decimal Arithmetic rules round
@@ -52,8 +53,11 @@ last column names the test or run that covers the case now.
        reset, the receiver captures in the first cycle it sees the
        request, and each end waits for the other's line to be low after
        its reset.
-     - bench run ``test=core_reset`` (reset at every core-cycle offset
-       across a write and a read, then the table read back)
+     - bench run ``test=core_reset`` (reset at 61 core-cycle offsets
+       after a table write and after a read request, held across three
+       broadcast writes, then the table read back); bench run
+       ``test=ring_reset`` (ring reset during write and read transfers);
+       ``tests/units/ring_tb.sv``
    * - R4
      - A ring reset in bytes 2 to 5 of an 11-byte table write lets the
        node take seed byte 8 as a header, which can set the enable or
@@ -75,6 +79,7 @@ last column names the test or run that covers the case now.
        the first acceptance after ``rst_n`` rises.
      - bench run ``test=core_reset`` (``iss_valid`` held through reset,
        acceptance checked at edge 3); four-state simulation after reset
+       (``tests/fourstate/fourstate_tb.sv``, ``make check-fourstate-sim``)
    * - R6
      - A slot held until its result was taken gives an interval of at
        least 28.5 cycles at a latency of 56, and the shared selects make
@@ -87,7 +92,7 @@ last column names the test or run that covers the case now.
        shows both bounds still met.
      - ``model/schedule.py``; bench run ``test=workload``, figures
        ``bench_divide_latency_cycles`` and
-       ``bench_divide_interval_cycles``
+       ``bench_divide_interval_cycles`` (39 and 18.45 at ``k = 6``)
    * - R7
      - A hand-built trunk from the south-east pin left gated branches
        unbalanced (84 ps of skew with 72 gates), and the platform's RVT
@@ -97,5 +102,6 @@ last column names the test or run that covers the case now.
      - The tree builder builds the whole tree from the ``clk`` pin,
        gated branches included, with LVT clock cells and M5 clock wire
        RC. Port registers are held within 30 ps of the mean arrival.
-     - ``scripts/clock_report.tcl`` after the tree at SS and FF;
-       sign-off figures ``clock_skew_ns`` and ``port_skew_ns``
+     - ``scripts/clock_report.tcl`` (``make check-clock-report``) on the
+       routed design at SS and FF; sign-off figures ``clock_skew_ns`` and
+       ``port_skew_ns``

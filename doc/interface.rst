@@ -230,20 +230,32 @@ Latency and throughput
 
 Latency is counted from the accepting edge to the first cycle in which
 ``res_valid`` is high for that operation, with ``res_ready`` held high.
+The interval is the mean number of cycles between results, from the first
+result to the last.
 
 .. list-table::
    :header-rows: 1
 
    * - traffic
      - cycles
+     - limit
    * - lone divide
-     - see doc/plan.rst, Schedule; at most 56
+     - 39
+     - at most 56
    * - back-to-back divides, both slots iterating
-     - at most 28 between results, averaged over 64 or more
+     - 18.45 between results, mean over the 128 divides of the workload
+     - at most 28, over 64 or more
    * - lone square root
-     - see doc/plan.rst, Schedule
+     - 54
+     -
 
-Special operands take the same path and latency as any other operation.
+The figures hold at ``DIGITS_PER_PASS = 6`` and are measured by the
+testbench in the sign-off run recorded in ``runs/r03-first-signoff.rst``:
+the workload run gives the divide figures and the runs over the vector
+files give the square root. The lone latencies equal those of the cycle
+model in doc/plan.rst, Schedule, which gives 18.48 cycles for the interval
+over a longer run. Special operands take the same path and latency as any other
+operation.
 
 Ordering
 ~~~~~~~~
@@ -319,7 +331,8 @@ high for every byte of a packet. Packets are separated by at least one
 cycle with ``ring_in_valid`` low. Each node registers ``ring_in_valid`` and
 ``ring_in_data`` and drives them on ``ring_out_valid`` and
 ``ring_out_data`` one cycle later. A node changes only the header of every
-packet (the hop count) and the data bytes of a read packet addressed to it.
+packet (the hop count) and the flag and data bytes of a read packet
+addressed to it.
 
 Header
 ~~~~~~

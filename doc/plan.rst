@@ -3,8 +3,12 @@ Trenton-DDSU plan
 
 Trenton-DDSU is the decimal64 divide and square-root unit of a server core.
 It is one flat ASAP7 hard macro, ``ddsu``, closed at 900 MHz (1.111 ns) at
-the SS corner (0.63 V, 100 C), with about 50,000 standard cells and four
-``fakeram_256x64`` SRAMs that hold the seed tables. Each of the processor's
+the SS corner (0.63 V, 100 C), with four ``fakeram_256x64`` SRAMs that
+hold the seed tables. The cell count was planned at about 50,000, and
+synthesis gives 24,868 standard cells at ``DIGITS_PER_PASS = 6``. That
+value of the size parameter was chosen after trial synthesis
+(``runs/r01-size.rst``) as the one nearest the planned cell count at which
+a lone divide and the loaded interval still meet 56 and 28 cycles. Each of the processor's
 eight cores has one instance. Division uses Goldschmidt iteration from a
 5-digit seed, and square root the same datapath with a reciprocal square
 root seed. doc/interface.rst specifies the ports. This page specifies the
@@ -23,7 +27,7 @@ Units
      - function
    * - ``ddsu``
      -
-     - top level, ``DIGITS_PER_PASS`` (2 to 6, set to 4)
+     - top level, ``DIGITS_PER_PASS`` (2 to 6, set to 6)
    * - ``ddsu_issue``
      - ``u_issue``
      - input register, slot allocation, ``iss_ready``
@@ -55,14 +59,15 @@ Units
      - ring node, packet decode, control register, read-back register,
        both ends of the table handshake
    * - ``ddsu_sync``
-     -
+     - ``u_table_reset``, ``u_ring.u_request_sync``,
+       ``u_ring.u_enable_sync``, ``u_ring.u_acknowledge_sync``
      - two-flop synchronizer
    * - ``ddsu_reset_sync``
      - ``u_core_reset``, ``u_ring_reset``
      - reset synchronizer, asserted asynchronously
    * - ``ddsu_clock_gate``
-     -
-     - ``ICGx*`` wrapper, SE on ``scan_en``
+     - 20, named ``u_gate_*`` (see Clocking)
+     - ``ICGx1`` wrapper, SE on ``scan_en``
    * - ``ddsu_seed_ram``
      - ``u_seed.u_ram0`` to ``u_ram3``
      - ``fakeram_256x64`` wrapper
@@ -73,8 +78,8 @@ Resets
 Three reset signals run inside the macro. ``core_reset_n`` is ``rst_n``
 through ``u_core_reset`` and ``ring_reset_n`` is ``ring_rst_n`` through
 ``u_ring_reset``. Both are asserted asynchronously and released on their
-clocks by two ``DFFASRHQNx1`` flops, which are the only registers left off
-the scan chains. ``table_reset_n`` is ``ring_reset_n`` carried into the
+clocks by two ``DFFASRHQNx1`` flops each. These four flops are the only
+registers left off the scan chains. ``table_reset_n`` is ``ring_reset_n`` carried into the
 ``clk`` domain through a ``ddsu_sync``. It resets the ``clk`` end of the
 table handshake, the SRAM write and read-back path and the enable's
 synchronizer, so a core reset never cuts a table transfer or clears the
@@ -163,9 +168,12 @@ nibble, most significant digit in the top nibble.
      - 0 reciprocal, 1 reciprocal square root for an even exponent, 2 for
        an odd one
 
-For a special operation ``unp_num`` and ``unp_den`` both hold 1.0 and the
-index 0, so it iterates like any other and its result is replaced in the
-pack unit.
+The seed unit takes ``unp_valid``, ``unp_slot``, ``unp_seed_index`` and
+``unp_seed_field``. The iteration takes every signal except
+``unp_seed_index``, and uses bit 1 of ``unp_seed_field`` as the odd
+exponent of a square root. For a special operation ``unp_num`` and
+``unp_den`` both hold 1.0 and the index 0, so it iterates like any other
+and its result is replaced in the pack unit.
 
 .. list-table:: seed unit to iteration
    :header-rows: 1
@@ -196,6 +204,69 @@ pack unit.
      - one-cycle pulse per slot: the slot's multiply-back has ended and its
        record has entered ``u_rem``
 
+.. list-table:: iteration and remainder unit (``back_*``)
+   :header-rows: 1
+   :widths: 25 8 12 55
+
+   * - signal
+     - width
+     - direction
+     - meaning
+   * - ``back_allowed``
+     - 1
+     - to iteration
+     - fewer than two records are held between the multiply-back grant
+       and the pack unit, so a multiply-back may be granted; decoded from
+       the ``record_count`` register
+   * - ``back_grant``
+     - 1
+     - to remainder
+     - the first pass of a multiply-back is in the select stage; decoded
+       from the select stage registers, and counted into ``record_count``
+   * - ``back_valid``
+     - 1
+     - to remainder
+     - a multiply-back pass's shifted-out digits are on ``back_drop_*``
+   * - ``back_first``, ``back_last``
+     - 1, 1
+     - to remainder
+     - first and last pass of the multiply (``back_first`` is set for the
+       first pass of every multiply and is used only with ``back_valid``)
+   * - ``back_drop_sum``
+     - 4k (24)
+     - to remainder
+     - ``k`` digits shifted out of ``u_mul_den`` in this pass
+   * - ``back_drop_carry_low``, ``back_drop_carry_high``
+     - k - 1 (5), k - 1 (5)
+     - to remainder
+     - carries shifted out, weights 1 and 2, into digits 1 to ``k - 1``
+   * - ``back_sqrt``, ``back_rm``, ``back_tag``, ``back_sign``
+     - 1, 3, 6, 1
+     - to remainder
+     - slot record of the slot in the loop stage
+   * - ``back_special``, ``back_special_data``, ``back_special_flags``
+     - 1, 64, 5
+     - to remainder
+     - slot record, as above
+   * - ``back_exp``, ``back_pref_exp``
+     - 12, 12
+     - to remainder
+     - slot record, as above
+   * - ``back_quotient``
+     - 72
+     - to remainder
+     - ``q``, 18 BCD digits, from the slot's digit register
+   * - ``back_reference``
+     - 24
+     - to remainder
+     - the low 6 digits of ``num`` (``reference_0`` or ``reference_1``)
+
+``back_allowed`` and ``back_grant`` are decoded from registers without a
+register of their own. The record fields, ``back_quotient`` and
+``back_reference`` are the slot registers selected by the loop stage's slot
+and are sampled by ``ddsu_rem`` with the last pass. ``back_drop_*`` are the
+drop registers of ``u_mul_den``.
+
 .. list-table:: remainder unit to pack unit
    :header-rows: 1
    :widths: 25 10 65
@@ -206,10 +277,10 @@ pack unit.
    * - ``rnd_valid``, ``rnd_ready``
      - 1, 1
      - record offered, and taken when both are high (``rnd_ready`` from
-       pack)
+       pack, decoded from its valid bits)
    * - ``rnd_sqrt``, ``rnd_rm``, ``rnd_tag``, ``rnd_sign``
      - 1, 3, 6, 1
-     - carried from unpack
+     - carried from unpack; ``rnd_sqrt`` is not used by pack
    * - ``rnd_special``, ``rnd_special_data``, ``rnd_special_flags``
      - 1, 64, 5
      - carried from unpack

@@ -25,6 +25,102 @@ to skew registers on purpose beyond the port-register limit below. Timing is
 repaired only after the tree is built, with the constraints read again so
 that the port delays count from the registers' mean clock arrival.
 
+Clock gates
+~~~~~~~~~~~
+
+Banks that hold their value for many cycles are clocked through
+``ddsu_clock_gate``, which opens on its enable and is forced open while
+``scan_en`` is high. There are 20 gates. Flop counts are those of the
+synthesized netlist at ``k = 6``, which has 4,410 registers, 2,394 of them
+behind a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 22 8
+
+   * - unit
+     - gate
+     - enable
+     - bank
+     - flops
+   * - ``ddsu_iter``
+     - ``u_gate_numerator_0``, ``u_gate_numerator_1``
+     - ``numerator_load[0]``, ``numerator_load[1]``
+     - ``numerator_0``, ``numerator_1``
+     - 80 each
+   * - ``ddsu_iter``
+     - ``u_gate_denominator_0``, ``u_gate_denominator_1``
+     - ``denominator_load[0]``, ``denominator_load[1]``
+     - ``denominator_0``, ``denominator_1``
+     - 80 each
+   * - ``ddsu_iter``
+     - ``u_gate_factor_0``, ``u_gate_factor_1``
+     - ``factor_load[0]``, ``factor_load[1]``
+     - ``factor_0``, ``factor_1``
+     - 96 each
+   * - ``ddsu_iter``
+     - ``u_gate_record_0``, ``u_gate_record_1``
+     - ``unpack_write[0]``, ``unpack_write[1]``
+     - slot record: ``divisor_N``, ``reference_N``, ``rm_N``, ``tag_N``,
+       ``special_data_N``, ``special_flags_N``, ``exp_N``, ``pref_exp_N``
+       (N = 0, 1)
+     - 206 each
+   * - ``ddsu_mul`` (two)
+     - ``u_gate_multiplicand``
+     - ``load``
+     - ``multiplicand``, ``multiplicand_double``
+     - 164 each
+   * - ``ddsu_rem``
+     - ``u_gate_product``
+     - ``back_valid``
+     - ``product_low``, ``low_carry``
+     - 97
+   * - ``ddsu_rem``
+     - ``u_gate_a``
+     - ``a_load``
+     - stage a record
+     - 196
+   * - ``ddsu_rem``
+     - ``u_gate_b``
+     - ``a_advance``
+     - stage b record
+     - 247
+   * - ``ddsu_rem``
+     - ``u_gate_rnd``
+     - ``b_advance``
+     - ``rnd_*`` record
+     - 173
+   * - ``ddsu_pack``
+     - ``u_gate_head``, ``u_gate_tail``
+     - ``head_load``, ``tail_load``
+     - result buffer entries
+     - 75 each
+   * - ``ddsu_ring``
+     - ``u_gate_transfer`` (``ring_clk``)
+     - ``transfer_start``
+     - ``transfer_*`` bundle
+     - 76
+   * - ``ddsu_ring``
+     - ``u_gate_readback`` (``ring_clk``)
+     - ``readback_load``
+     - ``readback``
+     - 64
+   * - ``ddsu_ring``
+     - ``u_gate_table``
+     - ``transfer_begin``
+     - ``table_write``, ``table_address``, ``table_write_data``
+     - 75
+   * - ``ddsu_ring``
+     - ``u_gate_answer``
+     - ``answer_load``
+     - ``answer``
+     - 64
+
+Valid bits, counters and other control registers are never gated. The
+``a_sqrt``, ``b_sqrt`` and ``rnd_sqrt`` bits of the ``ddsu_rem`` records
+and the top digit of ``a_quotient`` feed nothing and are removed by
+synthesis, so they are not counted.
+
 Budgets
 ~~~~~~~
 
@@ -66,3 +162,14 @@ path to the first register, less that register's offset from the mean, and
 an output on the result port has 1111 - 560 - 33 = 518 ps from the clock
 edge at its last register. The offset limit of 30 ps bounds what the tree can
 take from these paths.
+
+Results
+~~~~~~~
+
+At ``k = 6`` the tree builder reports ``clk`` latencies of 233.0 to
+246.0 ps with 13.0 ps of skew, and ``ring_clk`` latencies of 135.3 to
+137.8 ps, before routing. The sign-off run recorded in
+``runs/r03-first-signoff.rst`` measured on extracted wires a mean ``clk``
+arrival of 225 ps at SS, a clock skew of 23.6 ps and a port-register
+offset of 13.4 ps, against limits of 350, 80 and 30 ps. These include the SRAM clock
+pins, whose model is typical only, so they are estimates.

@@ -188,7 +188,10 @@ Pack
 The remainder unit hands the pack unit ``T``, the true result truncated
 to 17 digits in [1, 10), with ``rnd_sticky`` set when the true result is
 above ``T``, and the exponent ``E`` of its leading digit
-(``rnd_exp``). Pack rounds once, at the digit that the result exponent
+(``rnd_exp``). ``rnd_sqrt`` is carried to the pack unit but not used
+there, because both operations round by the same rules, and synthesis
+removes it with the ``a_sqrt`` and ``b_sqrt`` registers behind it. Pack
+rounds once, at the digit that the result exponent
 allows, so a subnormal result is never rounded twice.
 
 .. list-table:: pack stages
@@ -207,11 +210,13 @@ allows, so a subnormal result is never rounded twice.
      - Decide the increment, add it to the kept digits in BCD, and detect
        the carry out of the leading digit. Set the flags and the
        overflow result. For an exact result, work out how many trailing
-       zeros to drop.
+       zeros to drop, and add that count or the carry to the exponent.
+       The drop count is registered in four copies (``stage2_drop``).
    * - 3
-     - Drop those zeros, add the exponent, encode the combination field
-       and five declets, select the special, overflow or finite word,
-       and write the result buffer.
+     - Drop those zeros, each copy of the count steering the shift of
+       four digits, encode the combination field and five declets,
+       select the special, overflow or finite word, and write the result
+       buffer.
 
 Rounding position
 ^^^^^^^^^^^^^^^^^
@@ -264,8 +269,9 @@ non-zero digit of ``T``, that exponent is ``max(q, min(p, z))``. Trailing
 zeros are removed to reach it, never past ``p``. An exponent above 369 is
 folded down to 369 and the coefficient padded with zeros, which always
 fits because the result is below 10^385. Pack applies both rules as one
-count of zeros to drop, ``max(0, min(p, z, 369) - q)``, and shifts the
-kept digits right by that count in stage 3.
+count of zeros to drop, ``max(0, min(p, z, 369) - q)``, settles the
+exponent in stage 2 and shifts the kept digits right by that count in
+stage 3.
 
 .. list-table:: flags and results of a finite operation
    :header-rows: 1
@@ -305,7 +311,9 @@ cycles of the latency.
 The buffer has two entries. The head entry drives ``res_data``,
 ``res_flags`` and ``res_tag`` straight from its registers, and the
 second entry fills only while the head waits. A transfer moves the
-second entry into the head. ``res_valid`` is ``core_reset_n`` and the
+second entry into the head. Each entry's data, flags and tag are clocked
+through a clock gate (``u_gate_head``, ``u_gate_tail``) that opens only when
+the entry loads. ``res_valid`` is ``core_reset_n`` and the
 head's valid bit, so it falls as soon as ``rst_n`` falls.
 ``result_pending`` is the head's valid bit.
 
@@ -326,8 +334,8 @@ Timing
 ^^^^^^
 
 The long paths are the shift of ``T`` by a count derived from ``E`` in
-stage 1, the BCD increment and the count of zeros to drop in stage 2,
-and the second shift with the DPD encode in stage 3. Stage 1 of unpack
+stage 1, the BCD increment, the count of zeros to drop and the exponent
+add in stage 2, and the second shift with the DPD encode in stage 3. Stage 1 of unpack
 holds the declet decode, the leading-zero count and the normalizing
 shift. Synthesis of each unit alone at SS with LVT cells, inputs 60 ps
 after the clock and a period of 1.111 ns, built for speed, left at least

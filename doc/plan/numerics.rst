@@ -63,25 +63,32 @@ Multiplier
 Each multiplier digit ``d`` is split into ``a + b`` with ``a`` in
 {0, 1, 4, 5} and ``b`` in {0, 1, 2, 4} (for example 3 = 1 + 2, 8 = 4 + 4,
 9 = 5 + 4). The multiples 2M, 4M and 5M are formed from the multiplicand
-digit by digit without carry propagation. The select stage decodes the ``k``
-digits of a pass into one-hot selects (six bits a digit, plus the integer
-bit in the last pass of a step) and registers them, shared by both
-multipliers. The multiple stage adds the ``2k + 1`` selected digits of each
-column and registers the column sum as a units digit and a tens digit. The
-accumulate loop adds, per column, the accumulator sum digit, its carry, and
-the two registered digits of the multiple stage, then keeps the units and
-passes the tens one column up. Only this add and the ``k``-digit shift sit
-in the one-cycle loop.
+digit by digit without carry propagation. 2M is formed from the operand
+when the multiply is loaded and held beside the multiplicand in
+``multiplicand_double``, so 4M is one doubling of a register. The select
+stage decodes the ``k`` digits of a pass into one-hot selects (six bits a
+digit, plus the integer bit in the last pass of a step) and registers them.
+Each multiplier has its own copy of these registers, loaded with the same
+values (``select_a``, ``select_b`` and ``select_integer`` for the numerator,
+``select_a_den``, ``select_b_den`` and ``select_integer_den`` for the
+denominator), which halves the load on each. The multiple stage adds the
+``2k + 1`` selected digits of each column and registers the column sum as a
+units digit and a tens value. The accumulate loop adds, per column, the
+accumulator sum digit, its carry, and the two registered values of the
+multiple stage, then keeps the units and passes the tens one column up.
+Only this add and the ``k``-digit shift sit in the one-cycle loop.
 
-The multiple stage column is at most 9 (2k + 1) = 81 at ``k = 4``, so its
-tens digit is at most 8. A loop column is then at most 9 + c + 9 + 8, and
-by induction the loop carry ``c`` never exceeds 2 (3 at ``k = 6``), which
-fits the two one-bit carry vectors of the accumulator.
+The multiple stage column is at most 9 (2k + 1) = 117 at ``k = 6``, so its
+tens value is at most 11 and is held in four bits. A loop column is then at
+most 9 + c + 9 + 11, and by induction the loop carry ``c`` never exceeds 3
+(2 at ``k`` = 2 to 5), which fits the two carry vectors of the accumulator,
+of weights 1 and 2.
 
 Each pass drops the units of its ``k`` low columns and the tens of the
 lowest ``k - 1``. A truncated product is therefore ``M B / 10^(kP) - t``
 with 0 <= t < c_k units of its last digit, where
-c_k = 1 + 2 (10^k - 10) / (9 (10^k - 1)) = 1.2220 at ``k = 4``. The resolve
+c_k = 1 + c_max (10^k - 10) / (9 (10^k - 1)) with c_max the carry bound.
+That is 1.3333 at ``k = 6`` and 1.2220 at ``k = 4``. The resolve
 adds the sum and carry vectors with a prefix carry network. It adds 50
 units of 1e-18 (half a unit of digit 17) in the last step, so that ``q`` is
 N3 rounded to 17 digits.
@@ -117,10 +124,11 @@ Iteration
 
 Division uses N = num s, D = 10 den s, then three steps with
 F = 2 - D, N' = N F, D' = D F. The factor is the ten's complement of D,
-formed exactly. Steps 1 and 2 use it chopped to 8 and 12 fraction digits
-(passes 3 to 4 and 2 to 4 at ``k = 4``), because the error of a factor only
-slows the convergence and does not disturb N/D. Step 3 uses all of it and
-forms N3 only.
+formed exactly. Steps 1 and 2 use it chopped to at least 8 and 12
+fraction digits, because the error of a factor only slows the convergence
+and does not disturb N/D. A chop falls on a pass boundary, so at ``k = 6``
+both steps start at pass 2 and use 12 fraction digits (passes 2 to 3).
+Step 3 uses all of it and forms N3 only.
 
 Square root uses N = x Y and D = x Y^2, where Y * Y is formed exactly on
 the denominator multiplier while the numerator multiplier forms x Y, and
@@ -166,19 +174,21 @@ with F' = (3 - D)/2 - d and the truncations t_1 of D F' and t_2 of
   abs(N3 - q) < max q (3/8 e_2^2 + abs(e_2)^3/4) + max q abs(r_2) max F_3 + c u_N.
 
 ``python3 model/datapath.py bound`` evaluates these for every interval and
-exits non-zero when any bound reaches 0.5e-16. At ``k = 4`` it gives:
+exits non-zero when any bound reaches 0.5e-16. At ``k = 6`` it gives:
 
 .. code-block:: text
 
-   truncation per multiply < 1.2220 units of the last kept digit (carry <= 2)
-   divide     worst interval   0: e2 in [0.000e+00, 6.166e-10], |N3 - exact| < 8.696e-18 = 0.174 of half a unit
-   sqrt even  worst interval 899: e2 in [-2.771e-21, 2.037e-12], |N3 - exact| < 5.883e-18 = 0.118 of half a unit
-   sqrt odd   worst interval 899: e2 in [-6.107e-21, 2.063e-12], |N3 - exact| < 7.975e-18 = 0.159 of half a unit
+   $ python3 model/datapath.py bound -k 6
+   k = 6: passes seed 1, seed square 2, step 4 (steps 1 and 2 from pass 2 and 2)
+   truncation per multiply < 1.3333 units of the last kept digit (carry <= 3)
+   divide     worst interval   0: e2 in [0.000e+00, 6.161e-10], |N3 - exact| < 9.135e-18 = 0.183 of half a unit
+   sqrt even  worst interval 899: e2 in [-2.090e-21, 2.031e-12], |N3 - exact| < 6.418e-18 = 0.128 of half a unit
+   sqrt odd   worst interval 899: e2 in [-4.928e-21, 2.055e-12], |N3 - exact| < 8.701e-18 = 0.174 of half a unit
    bound holds over all 900 intervals
 
-The bound also holds at ``k`` = 2, 3, 5 and 6 (``-k N``), with at most
-0.183 of half a unit. With the reciprocal at address 417 replaced by
-0.50000 (``--corrupt 417=50000``) the check reports
+The bound also holds at ``k`` = 2, 3, 4 and 5 (``-k N``), with at most
+0.174 of half a unit. With the reciprocal at address 417 replaced by
+0.50000 (``-k 6 --corrupt 417=50000``) the check reports
 ``BOUND FAILS: divide interval 417`` and exits with 1.
 
 Sweep
@@ -190,23 +200,25 @@ radicand (with four dividends each), eight random divisors and radicands
 an interval, x/x and b m/b for m = 1 to 9 in every interval, 6/3, 1/8,
 powers of two and perfect squares. It compares ``T`` and the sticky bit
 with exact integer arithmetic and counts how often ``q`` is ``T + 1``. At
-``k = 4``:
+``k = 6``:
 
 .. code-block:: text
 
-   divide interval ends       10800 cases  q=T      6958  q=T+1     3842  exact    2847  max|N3-x| 5.267e-18  failures 0
-   divide random               7200 cases  q=T      3683  q=T+1     3517  exact       0  max|N3-x| 3.594e-18  failures 0
-   divide exact                4085 cases  q=T      4052  q=T+1       33  exact    4026  max|N3-x| 6.000e-18  failures 0
-   sqrt interval ends          5400 cases  q=T      2781  q=T+1     2619  exact      35  max|N3-x| 3.367e-18  failures 0
-   sqrt random                 7200 cases  q=T      3632  q=T+1     3568  exact       0  max|N3-x| 3.547e-18  failures 0
-   sqrt perfect squares       28578 cases  q=T     21526  q=T+1     7052  exact   14292  max|N3-x| 2.777e-18  failures 0
+   $ python3 model/datapath.py sweep -k 6
+   k = 6: passes seed 1, seed square 2, step 4 (steps 1 and 2 from pass 2 and 2)
+   divide interval ends       10800 cases  q=T      6962  q=T+1     3838  exact    2847  max|N3-x| 5.960e-18  failures 0
+   divide random               7200 cases  q=T      3682  q=T+1     3518  exact       0  max|N3-x| 3.602e-18  failures 0
+   divide exact                4085 cases  q=T      4051  q=T+1       34  exact    4026  max|N3-x| 6.000e-18  failures 0
+   sqrt interval ends          5400 cases  q=T      2778  q=T+1     2622  exact      35  max|N3-x| 3.607e-18  failures 0
+   sqrt random                 7200 cases  q=T      3637  q=T+1     3563  exact       0  max|N3-x| 3.688e-18  failures 0
+   sqrt perfect squares       28578 cases  q=T     21533  q=T+1     7045  exact   14292  max|N3-x| 2.889e-18  failures 0
    sweep passes
 
 No case gives ``q`` outside {T, T + 1}, and the largest error of N3 stays
-below 7e-18, an order of magnitude inside half a unit. With the corrupted
-seed above the sweep stops on the model's own range check
-(``SWEEP FAILS``) and exits with 1. Many exact
-quotients give ``q = T`` with N3 just below the quotient, and some give
+at or below 6e-18, an order of magnitude inside half a unit. With the
+corrupted seed above (``sweep -k 6 --corrupt 417=50000``) the sweep stops
+on the model's own range check (``SWEEP FAILS``) and exits with 1. Many
+exact quotients give ``q = T`` with N3 just below the quotient, and some give
 ``q = T + 1`` with N3 just above it, so both corrections are needed.
 
 Remainder check
@@ -222,25 +234,66 @@ the operands as integers, the remainder is
 * divide: R = num x 10^16 - Q den, abs(R) < den x 1e-16 x 10^34 < 1e19
 * square root: R = x x 10^14 - Q^2, abs(R) < 2e17
 
-so its low 20 digits decide it. ``ddsu_rem`` subtracts the low product
-from the matching low digits of the operand (the last 4 digits of ``num``
-or the last 6 of ``x``, shifted up) modulo 1e20. A top digit of 5 or more
-means R < 0, which gives ``T = q - 1`` and sticky. Equal digits mean
-R = 0, so ``T = q`` and the result is exact. Otherwise ``T = q`` with
-sticky. ``q = 10.0`` is only possible with R < 0, so ``rnd_coeff`` always
-holds 17 digits.
+so its low 20 digits decide it. The slot's record holds the low 6 digits
+of ``num`` in ``reference_0`` or ``reference_1``. When the last pass of the
+multiply-back arrives, ``ddsu_rem`` loads them into ``a_reference`` already
+placed for the operation: the last 4 digits of ``num`` as digits 16 to 19 of
+the reference for a divide, the last 6 of ``x`` as digits 14 to 19 for a
+square root. Digits 0 to 13 of the reference are zero, so the operation
+bit is off the sign path.
+
+The remainder modulo 1e20 is the reference less the low product. Its sign
+is formed in stage a:
+
+* The borrow out of digits 0 to 13 is 1 when any of those low product
+  digits is not zero, a single OR.
+* A 5-digit borrow lookahead over digits 14 to 18 gives the borrow into
+  digit 19.
+* Digit 19 of the difference is formed for both borrows and one is
+  selected. A top digit of 5 or more means R < 0, because abs(R) stays
+  below 1e19.
+
+R = 0 when low product digits 0 to 13 are zero and digits 14 to 19 equal
+``a_reference``. In the same stage each group of three digits of ``q``
+(digits 0 to 2, 3 to 5 and so on) is decremented as if a borrow reached
+it, and each group's all-zero bit is formed. Stage b registers these as
+``b_quotient_less`` and ``b_group_zero`` with ``q``, the sign and the zero
+bit. After stage b a group takes its digits from ``b_quotient_less`` when
+R < 0 and every group below it is zero, otherwise from ``b_quotient``. So
+neither stage holds the whole 17-digit borrow chain.
+
+.. list-table:: remainder outcome
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - remainder
+     - ``rnd_coeff``
+     - ``rnd_sticky``
+   * - R < 0
+     - ``q - 1``
+     - 1
+   * - R = 0
+     - ``q``
+     - 0
+   * - R > 0
+     - ``q``
+     - 1
+
+``q = 10.0`` is only possible with R < 0, so ``rnd_coeff`` always holds 17
+digits and the top digit of ``q`` is never needed after stage a.
 
 Column registers
 ~~~~~~~~~~~~~~~~
 
-Every register below is a vector of whole digits, digit 0 least
-significant. Digit ``i`` of each is placed in column ``i``. The registers
-of ``ddsu_mul`` exist in both ``u_iter.u_mul_num`` and ``u_iter.u_mul_den``.
-The widths are for ``k = 4``.
+The slice script (``flow/slice.tcl``) places the registers below. Every one
+is a vector of whole digits, digit 0 least significant, and digit ``i`` of
+each is placed in column ``i``. The registers of ``ddsu_mul`` exist in both
+``u_iter.u_mul_num`` and ``u_iter.u_mul_den``. Digit counts in parentheses
+are for ``k = 6``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 14 10 28
+   :widths: 16 34 12 12 26
 
    * - module
      - register
@@ -260,12 +313,12 @@ The widths are for ``k = 4``.
    * - ``ddsu_mul``
      - ``partial_sum_low``
      - 4
-     - k
+     - k (6)
      - multiple stage, columns 0 to ``k - 1``
    * - ``ddsu_mul``
      - ``partial_carry_low``
      - 4
-     - k - 1
+     - k - 1 (5)
      - tens into columns 1 to ``k - 1``
    * - ``ddsu_mul``
      - ``accumulator_sum``
@@ -280,12 +333,12 @@ The widths are for ``k = 4``.
    * - ``ddsu_mul``
      - ``drop_sum``
      - 4
-     - k
+     - k (6)
      - digits shifted out
    * - ``ddsu_mul``
      - ``drop_carry_low``, ``drop_carry_high``
      - 1
-     - k - 1
+     - k - 1 (5)
      - carries shifted out, into columns 1 to ``k - 1``
    * - ``ddsu_iter``
      - ``numerator_0``, ``numerator_1``
@@ -305,7 +358,7 @@ The widths are for ``k = 4``.
    * - ``ddsu_iter``
      - ``factor_0``, ``factor_1``
      - 4
-     - k P20 (20)
+     - k P20 (24)
      - digit register: seed, seed square, F or ``q``
    * - ``ddsu_iter``
      - ``reference_0``, ``reference_1``
@@ -315,7 +368,7 @@ The widths are for ``k = 4``.
    * - ``ddsu_rem``
      - ``product_low``
      - 4
-     - k P20 (20)
+     - k P20 (24)
      - exact low digits of ``q D``
    * - ``ddsu_rem``
      - ``a_quotient``
@@ -326,17 +379,25 @@ The widths are for ``k = 4``.
      - ``a_reference``
      - 4
      - 6
-     - low digits of ``num``
+     - low digits of ``num``, placed for divide or square root
    * - ``ddsu_rem``
      - ``b_quotient``, ``b_quotient_less``
      - 4
      - 17
-     - ``q`` and ``q - 1``
+     - ``q`` and ``q - 1`` in groups of three digits
    * - ``ddsu_rem``
      - ``rnd_coeff``
      - 4
      - 17
      - ``T``
+
+Synthesis removes the bits that feed nothing, and the script places only
+what the netlist holds. In ``u_iter.u_mul_num`` the dropped digits are not
+used, so its drop registers go and only digit 5 of ``partial_sum_low`` and
+digit 4 of ``partial_carry_low`` remain. The top digit of ``a_quotient``
+goes as well. At ``k = 6`` the script places 1,918 registers. The doubled
+multiplicand ``multiplicand_double`` and the select registers are not in
+the script's table and are placed with the logic.
 
 The pass adder of ``ddsu_rem`` takes the ``k`` dropped digits from columns
 0 to ``k - 1`` and writes them into digits ``k P20 - k`` and up of

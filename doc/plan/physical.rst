@@ -34,7 +34,7 @@ and the width by sites (0.054 um). Of the heights near the ideal one, the
 one whose core and die both come nearest 1.5:1 is taken. The die has a
 margin of 1.08 um (four rows) around the core.
 
-.. list-table:: outline at ``DIGITS_PER_PASS = 4``, from the current netlist
+.. list-table:: outline at ``DIGITS_PER_PASS = 6`` (``floorplan_outline.txt``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -42,30 +42,30 @@ margin of 1.08 um (four rows) around the core.
      - value
      - unit
    * - standard cells as synthesized
-     - 3,432.0
+     - 3,515.8
      - um2
-   * - scan swap, 4,097 flops to ``SDFH``
-     - 298.7
+   * - scan swap, 4,406 flops to ``SDFH``
+     - 321.2
      - um2
    * - four ``fakeram_256x64``
      - 2,809.0
      - um2
    * - core at 54%
-     - 12,110.3
+     - 12,307.3
      - um2
    * - core
-     - 135.108 x 89.640 (1.507:1)
+     - 136.080 x 90.450 (1.504:1)
      - um
    * - die
-     - 137.268 x 91.800 (1.495:1)
+     - 138.240 x 92.610 (1.493:1)
      - um
    * - utilization at start
      - 54.00
      - %
 
-The netlist has about 25,500 cells, half the early estimate of 50,000, so
-the core is smaller than the 148 x 99 um first drawn. The outline follows
-the netlist until RTL freeze and is fixed there.
+The netlist has 24,868 standard cells, half the early estimate of 50,000,
+so the core is smaller than the 148 x 99 um first drawn. The outline
+follows the netlist until RTL freeze and is fixed there.
 
 Macros
 ~~~~~~
@@ -147,9 +147,11 @@ Digit columns
 The column registers of the Column registers table in Numerics are placed
 before global placement and held there. The field runs from 22% of the core
 width (the port band) to the east core edge, and from the bottom of the core
-to 3 um under the SRAMs. It is cut into one column per digit, 20 at
-``k = 4`` and 5 and 21 at ``k = 3``, where the factor register has 21
-digits. Digit ``i`` of every register goes to column ``i``: bits
+to 3 um under the SRAMs. It is cut into ``k P20`` columns, one per digit
+of the longest register: 24 at ``k = 6``, where the factor registers and
+the low product have 24 digits, 20 at ``k = 4`` and 5, and 21 at
+``k = 3``. At ``k = 6`` columns 20 to 23 hold only digits of ``factor_0``,
+``factor_1`` and ``product_low``. Digit ``i`` of every register goes to column ``i``: bits
 ``4i`` to ``4i + 3`` of a register with four bits a digit, bit ``i`` of one
 with one bit a digit. The field is cut into four bands from north to south.
 
@@ -177,8 +179,9 @@ In each column and band the registers stand two to a row, stacked around the
 band's centre, in the table's order. A register that meets a tap cell moves
 east to the next free site, never more than 4 um. The script writes each
 register's site, and its report gives each column's bounding box and each
-register's distance from its site. At ``k = 4`` it places 1,842 registers.
-Logic is placed around them.
+register's distance from its site. At ``k = 6`` it places 1,918 registers
+in 24 columns about 4.37 um apart, and in the placed design every one lies
+0.000 um from its site (``slice.txt``). Logic is placed around them.
 
 Power grid
 ~~~~~~~~~~
@@ -319,21 +322,24 @@ ends on one. The four ``DFFASRHQNx1`` flops of the reset synchronizers are
 the only ones off the chains. ``SDFH`` has only an inverted output, so the
 data inverts at every stage of a chain.
 
-.. list-table:: chains at ``k = 4``
+.. list-table:: chains at ``k = 6`` (``scan_chains.txt``)
    :header-rows: 1
 
    * - chain
      - clock
      - flops
-   * - ``scan_in[0]`` to ``scan_in[6]``
+   * - ``scan_in[0]``, ``scan_in[4]``
      - ``clk``
-     - 483 each
-   * - ``scan_in[7]``
+     - 521 each
+   * - ``scan_in[1]`` to ``scan_in[3]``, ``scan_in[5]`` to ``scan_in[7]``
      - ``clk``
-     - 484
+     - 522 each
    * - ``ring_scan_in``
      - ``ring_clk``
      - 232
+
+The nine chains hold 4,406 flops. The four reset synchronizer flops are
+the only ones of the 4,410 registers left off them.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -342,7 +348,8 @@ Synthesis maps to LVT, RVT and SLVT cells at SS, with leakage priced so that
 SLVT is used on late paths only. Clock-tree cells are LVT. SLVT must stay
 at or below 35% of the standard cells. The share is measured on the
 synthesized netlist and on every placed DEF, and the build stops above the
-limit. At ``k = 4`` it is 5.0% after synthesis and 7.3% after placement. If
+limit. At ``k = 6`` it is 5.1% after synthesis, 13.5% after placement and
+14.2% in the final routed design (``scripts/slvt_share.py``). If
 repair ever brought it near the limit, SLVT would be barred from repair
 before any target is relaxed.
 
@@ -412,7 +419,7 @@ check, and every other path between the clocks stays timed.
    * - ``u_ring.transfer_*`` to ``clk``
      - the bundle is held from request to acknowledge and read two core
        edges after request rises
-   * - ``u_ring_reset`` to ``u_table_reset``
+   * - ``u_ring_reset.u_stage1`` to ``u_table_reset``
      - two-flop synchronizer that makes the table reset
    * - ``u_ring.acknowledge`` to ``u_ring.u_acknowledge_sync``
      - two-flop synchronizer into ``ring_clk``
@@ -429,7 +436,11 @@ Placement results
 
 Timing is at SS with estimated wires and ideal clocks, after detailed
 placement. Congestion is from a trial global route on M2 to M7. These are
-early figures, resting on the SRAM's typical-only model.
+early figures, resting on the SRAM's typical-only model, so they are
+estimates. The columns for ``k`` = 3, 4 and 5 are the trial runs of the RTL
+before clock gating (``runs/r01-size.rst``). The ``k = 6`` column is the
+current design, with clock gates and the shortened remainder path
+(``3_place_timing.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -438,19 +449,24 @@ early figures, resting on the SRAM's typical-only model.
      - 3
      - 4
      - 5
+     - 6
    * - cells after synthesis
      - 23,699
      - 25,483
      - 27,137
+     - 24,868
    * - cells after placement
      - 24,933
      - 26,801
      - 28,574
+     - 26,394
    * - worst setup slack (ps)
      - 2.1
      - 6.2
      - 16.7
+     - 17.4
    * - total negative slack (ps)
+     - 0
      - 0
      - 0
      - 0
@@ -458,10 +474,12 @@ early figures, resting on the SRAM's typical-only model.
      - 19.0%
      - 19.8%
      - 21.2%
+     - not measured
 
-The latest paths at ``k = 4`` run through the multiple stage of both
-multipliers, from ``multiplicand`` to ``partial_sum``, with about 6 ps to
-spare before the clock tree is built.
+At ``k = 6`` no trial global route was made after placement. The global
+route of the routed build, after the clock tree, reports 24.33% usage over
+the routing layers. The placed cell count at ``k = 6`` leaves out tap
+cells.
 
 Flow
 ~~~~
@@ -469,8 +487,8 @@ Flow
 ``make synth``, ``make floorplan``, ``make global`` and ``make place`` run
 the stages in order. Each saves its database and a DEF, and each is keyed on
 the content of its inputs and of the stage before, so a change reruns only
-the stages behind it. ``DIGITS_PER_PASS`` selects the size parameter, with
-its own build folder for values other than 4. ``make ci-flow`` checks after global
+the stages behind it. ``DIGITS_PER_PASS`` selects the size parameter,
+6 by default, with its own build folder for other values. ``make ci-flow`` checks after global
 placement that every endpoint is constrained, that every name in the
 constraints matches, that the SRAMs are fixed, inside the core, on the
 manufacturing grid and apart, and that the grid of both supplies is joined.

@@ -216,9 +216,10 @@ Enable
 ``table_reset_n``. It rises after the second ``clk`` edge that follows the
 ``ring_clk`` edge storing the control write (the third if the first flop
 resolves late), and it falls with ``table_reset_n``, two or three ``clk``
-edges after ``ring_rst_n`` falls. One register in the issue unit then
-meets the stated rise of ``iss_ready`` between 2 and 4 cycles after the
-write and its fall within four cycles of the ring reset.
+edges after ``ring_rst_n`` falls. The issue unit gates ``iss_ready`` with
+``unit_enable`` directly and adds no register, so ``iss_ready`` rises
+between 2 and 4 ``clk`` cycles after the write and falls within four
+cycles of the ring reset.
 
 Resets
 ~~~~~~

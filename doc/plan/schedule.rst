@@ -3,8 +3,9 @@ Schedule
 
 An operation holds one of the two slots from its acceptance until its
 multiply-back has issued its last pass. Both multipliers take their
-selects from one shared register, so they work as one resource that serves
-one multiply of one slot at a time. When both slots wait for it, the slot
+selects from one select stage, which loads the same values into each
+multiplier's copy of the select registers, so they work as one resource
+that serves one multiply of one slot at a time. When both slots wait for it, the slot
 accepted first goes first. Compare, correction and pack follow in their
 own pipeline after the slot is released. ``model/schedule.py`` is a
 cycle model of this control path, register by register, and the RTL
@@ -72,39 +73,40 @@ because their factors are chopped (see Numerics).
 
    * - multiply
      - multipliers
-     - passes at k = 4
+     - passes at k = 6
      - result
    * - seed
      - both
-     - 2 (0 to 1)
+     - 1 (0)
      - N0, D0, then F1
    * - step 1
      - both
-     - 2 (3 to 4)
+     - 2 (2 to 3)
      - N1, D1, then F2
    * - step 2
      - both
-     - 3 (2 to 4)
+     - 2 (2 to 3)
      - N2, D2, then F3
    * - step 3
      - numerator
-     - 5 (0 to 4)
+     - 4 (0 to 3)
      - ``q`` = N3 rounded
    * - multiply-back
      - denominator
-     - 5 (0 to 4)
+     - 4 (0 to 3)
      - exact low digits of ``q den``
 
-A square root makes ten multiplies: the seed multiply (x Y and Y Y, 2
-passes), the seed square (x Y^2, 3 passes), then for steps 1 and 2 the
-pair N F with D F and (D F) F (2 and 2, then 3 and 3 passes), step 3
-(5 passes) and the multiply-back ``q q`` (5 passes). The multipliers are
-busy 17 passes for a divide and 30 for a square root.
+A square root makes ten multiplies in eight grants: the seed multiply
+(x Y and Y Y, 1 pass), the seed square (x Y^2, 2 passes), then for steps 1
+and 2 the pair N F with D F and then (D F) F (2 and 2 passes each), step 3
+(4 passes) and the multiply-back ``q q`` (4 passes). At ``k = 6`` the
+multipliers are busy 13 passes for a divide and 19 for a square root.
 
 Lone operations
 ~~~~~~~~~~~~~~~
 
-A lone divide at ``k = 4`` runs as follows.
+A lone divide at ``k = 6`` runs as follows. The edges follow from the
+rules above and give the model's lone latency.
 
 .. list-table::
    :header-rows: 1
@@ -115,35 +117,35 @@ A lone divide at ``k = 4`` runs as follows.
      - accepted
    * - 6
      - seed written
-   * - 7, 11
+   * - 7, 10
      - seed multiply granted, resolved
-   * - 12, 16
+   * - 11, 15
      - step 1 granted, resolved
-   * - 17, 22
+   * - 16, 20
      - step 2 granted, resolved
-   * - 23, 30
+   * - 21, 27
      - step 3 granted, ``q`` written
-   * - 31
+   * - 28
      - multiply-back granted
+   * - 32
+     - ``slot_release`` (cycle 32)
    * - 36
-     - ``slot_release`` (cycle 36)
-   * - 40
      - ``rnd_valid``
-   * - 43
+   * - 39
      - ``res_valid``
 
-A lone divide therefore takes 43 cycles, 13 inside the bound of 56. A lone
-square root grants its multiplies at edges 7, 12, 18, 23, 28, 34, 40 and
-48, raises ``rnd_valid`` in cycle 57 and ``res_valid`` in cycle 60.
+A lone divide therefore takes 39 cycles, 17 inside the bound of 56. A lone
+square root grants its multiplies at edges 7, 11, 16, 21, 26, 31, 36 and
+43, raises ``rnd_valid`` in cycle 51 and ``res_valid`` in cycle 54.
 
 Loaded traffic
 ~~~~~~~~~~~~~~
 
 With operations offered back to back, both slots iterate at once and
-their multiplies interleave on the multipliers. The slot is held 38 cycles
-from acceptance to the next acceptance, so two slots could give one result
-every 19 cycles, and the 17 passes a divide take the rest through
-contention. The model gives the following, averaged over 120 results
+their multiplies interleave on the multipliers. At ``k = 6`` the slot is
+held 34 cycles from acceptance to the next acceptance, so two slots could
+give one result every 17 cycles, and the 13 passes a divide take the rest
+through contention. The model gives the following, averaged over 120 results
 after the first 8. The mixed column alternates divides and square roots.
 
 .. code-block:: text
@@ -156,10 +158,14 @@ after the first 8. The mixed column alternates divides and square roots.
     5            40            56           19.48           23.33           27.41  meets 56 and 28
     6            39            54           18.48           22.65           25.92  meets 56 and 28
 
-At ``k = 4`` back-to-back divides come out every 21.43 cycles against the
-bound of 28, and the sustained latency under that load is 48 cycles.
-At ``k = 2`` both bounds are missed, and ``k = 3`` meets them with one
-cycle of interval margin.
+At ``k = 6`` back-to-back divides come out every 18.48 cycles against the
+bound of 28, and in the model's run of 128 divides none takes more than
+46 cycles from acceptance to result. At ``k = 2`` both bounds are missed,
+and ``k = 3`` meets them with one cycle of interval margin. The workload run of the top-level
+testbench measured 39 cycles for a lone divide, 18.45 cycles between
+back-to-back divides over its 128 divides (from the first result to the
+last), and 54 cycles for a lone square root, in the sign-off run recorded in
+``runs/r03-first-signoff.rst``.
 
 Model and RTL
 ~~~~~~~~~~~~~
