@@ -5,12 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # band, instance, registers with their bits a digit
 set table {
-    0 u_iter.u_mul_num {multiplicand 4 partial_sum 4 partial_carry 4 partial_sum_low 4
+    0 u_iter.u_mul_num {multiplicand 4 multiplicand_double 4 partial_sum 4 partial_carry 4 partial_sum_low 4
                         partial_carry_low 4 accumulator_sum 4 accumulator_carry_low 1
                         accumulator_carry_high 1 drop_sum 4 drop_carry_low 1 drop_carry_high 1}
     1 u_iter {numerator_0 4 numerator_1 4 denominator_0 4 denominator_1 4 divisor_0 4
               divisor_1 4 factor_0 4 factor_1 4 reference_0 4 reference_1 4}
-    2 u_iter.u_mul_den {multiplicand 4 partial_sum 4 partial_carry 4 partial_sum_low 4
+    2 u_iter.u_mul_den {multiplicand 4 multiplicand_double 4 partial_sum 4 partial_carry 4 partial_sum_low 4
                         partial_carry_low 4 accumulator_sum 4 accumulator_carry_low 1
                         accumulator_carry_high 1 drop_sum 4 drop_carry_low 1 drop_carry_high 1}
     3 u_rem {product_low 4 a_quotient 4 a_reference 4 b_quotient 4 b_quotient_less 4 rnd_coeff 4}

@@ -306,6 +306,11 @@ are for ``k = 6``.
      - 20
      - stationary multiplicand
    * - ``ddsu_mul``
+     - ``multiplicand_double``
+     - 4
+     - 21
+     - twice the multiplicand, registered at load
+   * - ``ddsu_mul``
      - ``partial_sum``, ``partial_carry``
      - 4
      - 20
@@ -395,9 +400,10 @@ Synthesis removes the bits that feed nothing, and the script places only
 what the netlist holds. In ``u_iter.u_mul_num`` the dropped digits are not
 used, so its drop registers go and only digit 5 of ``partial_sum_low`` and
 digit 4 of ``partial_carry_low`` remain. The top digit of ``a_quotient``
-goes as well. At ``k = 6`` the script places 1,918 registers. The doubled
-multiplicand ``multiplicand_double`` and the select registers are not in
-the script's table and are placed with the logic.
+goes as well. At ``k = 6`` the script placed 1,918 registers before the
+doubled multiplicand joined its table (run 03). The select registers fan
+out to every column, so they are placed with the logic beside the columns'
+north end.
 
 The pass adder of ``ddsu_rem`` takes the ``k`` dropped digits from columns
 0 to ``k - 1`` and writes them into digits ``k P20 - k`` and up of
