@@ -402,8 +402,8 @@ used, so its drop registers go and only digit 5 of ``partial_sum_low`` and
 digit 4 of ``partial_carry_low`` remain. The top digit of ``a_quotient``
 goes as well. At ``k = 6`` the script placed 1,918 registers before the
 doubled multiplicand joined its table (run 03). The select registers fan
-out to every column, so they are placed with the logic beside the columns'
-north end.
+out to every column, so they are not in the table and are left to the
+placer.
 
 The pass adder of ``ddsu_rem`` takes the ``k`` dropped digits from columns
 0 to ``k - 1`` and writes them into digits ``k P20 - k`` and up of
