@@ -188,94 +188,117 @@ Power grid
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 50
+   :widths: 14 16 16 18 36
 
    * - layer
      - width (um)
      - pitch (um)
+     - tracks taken
      - use
    * - M1, M2
      - 0.018
      - rows
+     -
      - rails on the cell rows
    * - M5
      - 0.12
-     - 5.4
+     - 1.92
+     - 15%
      - vertical straps; over the SRAMs they cross the M4 supply pins
    * - M6
      - 0.288
-     - 5.4
+     - 4.32
+     - 15%
      - horizontal straps
    * - M7
-     - 0.544
-     - 10.8
-     - sparse vertical straps
+     - 0.288
+     - 4.32
+     - 15%
+     - vertical straps
    * - M8
      - 1.6
-     - 10.8
-     - horizontal mesh
+     - 4.32
+     -
+     - horizontal mesh, over the M6 straps
    * - M9
      - 1.6
-     - 21.6
+     - 8.64
+     -
      - vertical mesh, the block's VDD and VSS pins
 
-The pitch is that of one net; VDD and VSS straps alternate at half of it.
-Vias between M6 and M7 have a cut pitch of 0.34 by 0.08 um and those between
-M8 and M9 one of 0.114 um, because the default arrays break the cut spacing
-rules there. The SRAMs have their own grid, which joins their M4 pins to the
-M5 straps.
+The pitch is that of one net, and VDD and VSS straps alternate at half of it.
+A strap of 0.12 um blocks three M5 tracks and one of 0.288 um five M6 or M7
+tracks, so the straps of both nets take 6 of 40 M5 tracks and 10 of 67.5 on
+M6 and M7. M8 lies over M6 at the same pitch, so that the current passes
+through M7 at each crossing without running along it. Vias between M6 and M7
+have square cuts at a pitch of 0.078 um and those between M8 and M9 a pitch
+of 0.114 um, because the default arrays break the cut spacing rules there.
+Every macro found in the netlist gets a grid that joins its M4 supply pins to
+the block's M5 straps.
 
-The pitches follow from the 3% budget, 18.9 mV at 0.63 V, per rail. The
-supply current is taken as 200 mA: 120 mW of logic (a vectorless estimate on
-the placed netlist at SS, input activity 0.2, before the clock tree, gave
-111 mW) and 6 mW for the four SRAMs at 1.5 mW, at 0.63 V. Spread over the
-core that is J = 16.5 uA/um2. A strap of one net at pitch p, fed every L by
-the layer above, carries J p per um of length and drops at most
-J p R L\ :sup:`2` / 8 at its middle, where R is its resistance per um. The
-sheet resistances are those of the platform's wire figures at minimum
-width: M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40, M8 and M9 0.40 ohm per
-square. The drop is the sum over the layers.
+The limit is 3% of 0.63 V, 18.9 mV, on each of VDD and VSS, and the grid
+aims at 2% to leave room for the sign-off model. The supply current is taken as 150 mW at SS, the top of the
+expected range, which is 238 mA, or 19.7 uA/um2 spread over the core. The
+logic is not spread evenly. The vectorless power map of the routed design
+(default activity, 116 mW) reaches 60 to 75 uA/um2 over 10 um squares of the
+digit columns and 160 uA/um2 over 5 um squares, four to eight times the
+mean. At 150 mW the grid above M5 is therefore sized for 100 uA/um2 and the
+rails, the via stacks and M5 for 200 uA/um2. A strap of one net at pitch p,
+fed every L by the layer above, drops J p R L\ :sup:`2` / 8 at its middle,
+where R is its resistance per um. The sheet resistances are those of the
+platform's wire figures: M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40 ohm per
+square, and 0.40 for M8 and M9. A via cut has 17.2 ohm on V1 to V3,
+11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8. The stack
+from an M2 rail to an M5 strap has three, two and two cuts, 20 ohm in all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 28
+   :widths: 34 12 12 14 14 14
 
    * - stage
+     - J (uA/um2)
      - p (um)
      - L (um)
      - R (ohm/um)
      - drop (mV)
-   * - M1 and M2 rails to M5
+   * - M1 and M2 rails to the M5 straps
+     - 200
      - 0.54
-     - 5.4
+     - 1.92
      - 27.9
-     - 0.9
-   * - via stack M2 to M5, one cut on M2
+     - 1.4
+   * - via stack M2 to M5, 207 uA a stack
+     - 200
      -
      -
-     - 46 a stack
-     - 2.2
-   * - M5 to M6
-     - 5.4
-     - 5.4
-     - 3.8
-     - 1.2
-   * - M6 to M7
-     - 5.4
-     - 10.8
+     - 20 a stack
+     - 4.2
+   * - M5 to the M6 straps
+     - 200
+     - 1.92
+     - 4.32
+     - 3.86
+     - 3.5
+   * - M6 to the M7 straps
+     - 100
+     - 4.32
+     - 4.32
+     - 1.32
      - 1.3
-     - 1.7
-   * - M7 to M8
-     - 10.8
-     - 10.8
-     - 0.74
-     - 1.9
-   * - M8 to M9
-     - 10.8
-     - 21.6
+   * - vias M6 to M7, 16 cuts a crossing
+     - 100
+     -
+     -
+     -
+     - 1.0
+   * - M8 to the M9 straps
+     - 100
+     - 4.32
+     - 8.64
      - 0.25
-     - 2.6
-   * - vias above M5, arrays
+     - 1.0
+   * - V5, V7 and V8 arrays
+     -
      -
      -
      -
@@ -284,14 +307,59 @@ square. The drop is the sum over the layers.
      -
      -
      -
-     - 11.5 (1.8%)
+     -
+     - 13.4 (2.1%)
 
-M9 is the block's pin layer, fed along its whole length by the parent, so
-its own drop belongs to the parent's share. The remaining 7 mV covers an
-SRAM's local current (2.4 mA under three M5 straps) and the estimate of the
-logic's power. The straps take 4.4% of the M5 tracks, 11% of M6 and 10% of
-M7. The drop is an estimate until sign-off measures it with the workload's
-activity.
+M9 is fed along its whole length, as sign-off feeds the block's pins, so it
+adds nothing here. The drop from the parent's bumps to the M9 pins belongs to
+the parent's share of its own limit. Most of the drop lies in the rails, the
+via stacks and M5, which carry the local current of the digit columns. Each
+halving of the M5 pitch would halve the stack drop, but the straps already
+take 15% of the M5 tracks, which is the most that signal routing can give up.
+The 2% aim is therefore met only up to about 110 mW, and the solver below
+finds somewhat more than this sum, because the column current peaks over
+areas smaller than 5 um.
+
+The grid was analyzed with the static solver on the routed design at
+``k = 4`` and on the routed ``k = 6`` design, with the grid rebuilt by this
+script, fed over the full M9 pins, with the platform's resistances (0.01 ohm
+per um of minimum-width wire on M8 and M9) and vectorless SS power from the
+extracted parasitics. The SRAMs drew their Liberty power, 2.6 mW each, more
+than the 1.5 mW that sign-off takes. The worst drop lies in the digit
+columns in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 29 29
+
+   * - design
+     - power (mW)
+     - VDD drop, mV (%)
+     - VSS drop, mV (%)
+   * - ``k = 4``, previous grid
+     - 116
+     - 43.9 (7.0)
+     - 43.5 (6.9)
+   * - ``k = 4``, this grid
+     - 116
+     - 11.8 (1.9)
+     - 10.8 (1.7)
+   * - ``k = 6``, previous grid
+     - 122
+     - 48.6 (7.7)
+     - 51.0 (8.1)
+   * - ``k = 6``, this grid
+     - 122
+     - 12.1 (1.9)
+     - 13.5 (2.1)
+
+These figures are estimates, because the activity is the solver's default
+and the SRAM model is typical only. Scaled to 150 mW with the same spread,
+the drop on this grid is 15.3 mV (2.4%) at ``k = 4`` and 16.6 mV (2.6%) at
+``k = 6``. The previous grid, with M5 at 5.4 um and M7, M8 and M9 at 10.8,
+10.8 and 21.6 um, lost about 13 mV in the rails and stacks, 7 mV in M5 and
+12 mV in M6 between M7 straps 10.8 um apart. Sign-off measures the drop with
+the workload's activity.
 
 Clocks
 ~~~~~~
