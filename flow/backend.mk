@@ -35,7 +35,7 @@ ECO_STAMP := $(STAMPS)/eco-$(ECO_KEY)
 VIEWS_STAMP := $(STAMPS)/views-$(VIEWS_KEY)
 
 .PHONY: cts route final eco views signoff
-.PHONY: check-clock-report check-slvt-share check-outline check-scan-sim check-fourstate-sim
+.PHONY: check-clock-report check-slvt-share check-outline check-slice check-scan-sim check-fourstate-sim
 
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
@@ -93,7 +93,7 @@ $(VIEWS_STAMP): | $(ECO_STAMP)
 
 # sign-off: the command once, then the project's own checks; every check runs
 # and any failure fails the target
-OWN_CHECKS := clock-report slvt-share outline scan-sim fourstate-sim
+OWN_CHECKS := clock-report slvt-share outline slice scan-sim fourstate-sim
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 
 signoff: $(VIEWS_STAMP)
@@ -121,6 +121,15 @@ check-slvt-share: | $(ECO_STAMP)
 check-outline: | $(ECO_STAMP)
 	test -f scripts/outline_check.py
 	python3 scripts/outline_check.py $(RESULTS)/2_floorplan.def $(PLATFORM_LEFS)
+
+# the slice report on the routed database, against the sites written at placement
+ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/ddsu/eco
+check-slice: | $(ECO_STAMP)
+	mkdir -p $(ECO_REPORTS)
+	SLICE_REPORT=1 RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(ECO_REPORTS) FLOW_STAGE_DB=$(ECO_RESULTS)/6_final.odb \
+		FLOW_SCRIPT=flow/slice.tcl $(ON_DB)
+	python3 scripts/slice_check.py --columns $(COLUMNS) $(ECO_REPORTS)/slice.txt > $(ECO_REPORTS)/slice_check.txt || { cat $(ECO_REPORTS)/slice_check.txt; exit 1; }
+	cat $(ECO_REPORTS)/slice_check.txt
 
 check-scan-sim: | $(ECO_STAMP)
 	test -f tools/sim.mk

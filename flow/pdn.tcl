@@ -7,13 +7,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # block grid
 # Pitches are those of one net, with VDD and VSS alternating at half of it. M8
 # lies over M6 at the same pitch, so that current drops straight through M7.
+# M8 straps of a micron or more need a micron between them on long runs, which
+# caps their width at 1.12 um at this pitch.
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.48
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 0.56 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid block -layer M8 -width 1.12 -spacing 1.04 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}

@@ -216,7 +216,7 @@ Power grid
      - 15%
      - vertical straps
    * - M8
-     - 1.6
+     - 1.12
      - 4.32
      -
      - horizontal mesh, over the M6 straps
@@ -230,7 +230,9 @@ The pitch is that of one net, and VDD and VSS straps alternate at half of it.
 A strap of 0.12 um blocks three M5 tracks and one of 0.288 um five M6 or M7
 tracks, so the straps of both nets take 6 of 40 M5 tracks and 10 of 67.5 on
 M6 and M7. M8 lies over M6 at the same pitch, so that the current passes
-through M7 at each crossing without running along it. Vias between M6 and M7
+through M7 at each crossing without running along it. M8 straps of 1 um or
+wider need 1 um of spacing on long parallel runs, so at this pitch they are
+1.12 um wide (run 04: 41 spacing markers with 1.6 um straps). Vias between M6 and M7
 have square cuts at a pitch of 0.078 um and those between M8 and M9 a pitch
 of 0.114 um, because the default arrays break the cut spacing rules there.
 Every macro found in the netlist gets a grid that joins its M4 supply pins to
