@@ -51,3 +51,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r03-first-signoff.rst
+   * - 04
+     - 7fe84f1
+     - GDS, ECO
+     - +29.4 (flow)
+     - 0
+     - +12.8 (flow)
+     - not recorded
+     - 41, not run
+     - 12,802
+     - r04-grid.rst
+   * - 05
+     - 2d18a4c
+     - GDS, ECO, full sign-off: PASS
+     - +31.3
+     - 0
+     - +16.1
+     - 0 short of tracks; 297 edges over the adjusted capacity
+     - 0, 0
+     - 12,802
+     - r05-signoff-pass.rst
