@@ -71,3 +71,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r05-signoff-pass.rst
+   * - 06
+     - 675b5dc
+     - make signoff, clean checkout: PASS
+     - +31.3
+     - 0
+     - +16.1
+     - as run 05
+     - 0, 0
+     - 12,802
+     - r06-clean-rebuild.rst
