@@ -273,6 +273,10 @@ module ddsu_tb;
     if (worst > 56)
       fail($sformatf("lone divide latency %0d cycles, over 56", worst));
 
+    // both slots wait for the multipliers, older slot first (latencies of the cycle model)
+    pair(divides[0], divides[1], 4, 39, 46);
+    pair(divides[2], divides[3], 21, 39, 43);
+
     divides.delete();
     for (int v = 0; v < vector_count; v++)
       if (!vector_sqrt(v))
@@ -363,6 +367,22 @@ module ddsu_tb;
     start_up();
     boot_table(1'b0);
     enable_unit("enable after boot");
+
+    // pairs with square roots, older slot first (latencies of the cycle model)
+    begin
+      int root;
+      int quotient;
+      root = first_of_kind(1'b1, file_starts[2]);
+      quotient = first_of_kind(1'b0, file_starts[3]);
+      if (root < 0 || quotient < 0)
+        fail("bench: no square root or divide for the pairs");
+      else begin
+        pair(root, quotient, 4, 57, 42);
+        pair(quotient, root, 9, 39, 61);
+        pair(root, root, 14, 54, 61);
+      end
+    end
+
     for (int v = 0; v < vector_count; v++)
       order.push_back(v);
     for (int i = vector_count - 1; i > 0; i--) begin
@@ -887,6 +907,15 @@ module ddsu_tb;
     ring_step();
     ring_wait_armed();
     check_status(64'h0, '1, "status after a ring reset");
+
+    // a packet one cycle too early after a ring reset is neither decoded nor forwarded
+    for (int k = 0; k < 2; k++) begin
+      ring_reset_early(bytes_of2(header(OP_CONTROL, 1'(k), 4'd0), 8'h01), 1 + k);
+      wait_cycles(30);
+      if (iss_ready)
+        fail("control write in the first cycle after a ring reset set the enable");
+      check_status(64'h0, '1, "status after a control write one cycle too early");
+    end
     enable_unit("enable after the ring reset");
     ring_step();
     check_status(64'h1, '1, "status at the end");

@@ -27,6 +27,7 @@ int returned_total = 0;
 int cancelled_total = 0;
 int mismatch_total = 0;
 int last_latency = 0;
+int result_latency[64];
 
 // result side
 int ready_mode = 0;
@@ -183,6 +184,7 @@ function automatic void check_result();
   outstanding_count--;
   returned_total++;
   last_latency = int'(res_valid_since - accept_cycle[tag]) - 1;
+  result_latency[tag] = last_latency;
   if (measure) begin
     if (measure_count == 0) begin
       measure_first = cycle;
@@ -361,6 +363,31 @@ task automatic wait_enable(string where);
   else if (enable_rise_cycle - enable_write_cycle < 2 || enable_rise_cycle - enable_write_cycle > 10)
     fail($sformatf("%s: iss_ready rose %0d cycles after the last byte of the control write", where,
                    enable_rise_cycle - enable_write_cycle));
+endtask
+
+// two operations from an idle unit, the second accepted gap cycles after the first
+task automatic pair(int first, int second, int gap, int expect_first, int expect_second);
+  int accepted_before;
+  logic [5:0] tags[2];
+  string text;
+  ready_mode = 0;
+  accepted_before = accepted_total;
+  issue_queue.push_back(first);
+  wait (accepted_total != accepted_before);
+  tags[0] = offer_tag;
+  repeat (gap - 1) @(posedge clk);
+  #0.1;
+  issue_queue.push_back(second);
+  wait (accepted_total != accepted_before + 1);
+  tags[1] = offer_tag;
+  if (accept_cycle[tags[1]] - accept_cycle[tags[0]] != gap)
+    fail($sformatf("bench: pair accepted %0d cycles apart, not %0d", accept_cycle[tags[1]] - accept_cycle[tags[0]], gap));
+  wait_drained(500, "pair of operations");
+  if (result_latency[tags[0]] != expect_first || result_latency[tags[1]] != expect_second) begin
+    describe(second, text);
+    fail($sformatf("pair %0d cycles apart: latencies %0d and %0d, expected %0d and %0d (second %s)", gap,
+                   result_latency[tags[0]], result_latency[tags[1]], expect_first, expect_second, text));
+  end
 endtask
 
 task automatic lone(int v, output int latency);

@@ -210,6 +210,17 @@ task automatic master_send_cut(byte_list bytes, int reset_slot, int hold);
   master_wait_armed();
 endtask
 
+// the packet starts one cycle early, in the first cycle after the first edge that sees ring_rst_n high
+task automatic master_reset_early(byte_list bytes, int hold);
+  ring_in_valid = 1'b0;
+  master_reset_pulse(hold);
+  master_step();
+  if (ring_cycle != ring_release_cycle + 1)
+    fail($sformatf("bench: early packet %0d ring cycles after the release", ring_cycle - ring_release_cycle));
+  master_send(bytes, 0);
+  master_wait_armed();
+endtask
+
 // the answer of the node is captured by the monitor as it is forwarded
 task automatic master_read(logic [3:0] hop, output logic [7:0] flag, output logic [63:0] data);
   byte_list bytes;
@@ -284,6 +295,7 @@ localparam int RING_IDLE = 11;
 localparam int RING_ARMED = 12;
 localparam int RING_RESET = 13;
 localparam int RING_WAIT_TRANSFER = 14;
+localparam int RING_RESET_EARLY = 15;
 
 int ring_command = 0;
 byte_list command_bytes;
@@ -343,6 +355,7 @@ initial begin : ring_master
       RING_ARMED: master_wait_armed();
       RING_RESET: master_reset_pulse(command_count);
       RING_WAIT_TRANSFER: master_wait_transfer(command_count);
+      RING_RESET_EARLY: master_reset_early(command_bytes, command_count);
       default: fail("bench: unknown ring command");
     endcase
     ring_command = 0;
@@ -375,6 +388,12 @@ endtask
 task automatic ring_reset_pulse(int hold);
   command_count = hold;
   ring_call(RING_RESET);
+endtask
+
+task automatic ring_reset_early(byte_list bytes, int hold);
+  command_bytes = bytes;
+  command_count = hold;
+  ring_call(RING_RESET_EARLY);
 endtask
 
 task automatic ring_send(byte_list bytes, int enable_action = 0);
