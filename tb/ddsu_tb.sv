@@ -590,14 +590,7 @@ module ddsu_tb;
     ring_step();
     ring_wait_armed();
     check_status(64'h0, 64'hFFFF_FFFF_FFFF_FFF1, "first packet after a ring reset in traffic");
-    begin
-      int unsigned start;
-      start = cycle;
-      while (outstanding_count > 0 && cycle - start < 5000)
-        @(posedge clk);
-    end
-    if (outstanding_count > 0)
-      fail($sformatf("%0d operations in flight did not finish after a ring reset", outstanding_count));
+    wait_in_flight(5000, "a ring reset");
     if (issue_queue.size() == 0 && !issue_offered)
       fail("bench: no operation left waiting for the enable");
     wait_cycles(100);
@@ -869,14 +862,7 @@ module ddsu_tb;
     wait_cycles(100);
     ring_step();
     ring_control(8'h00, 1'b1, 4'd9);
-    begin
-      int unsigned start;
-      start = cycle;
-      while (outstanding_count > 0 && cycle - start < 5000)
-        @(posedge clk);
-    end
-    if (outstanding_count > 0)
-      fail($sformatf("%0d operations did not finish after the enable was cleared", outstanding_count));
+    wait_in_flight(5000, "the enable was cleared");
     if (issue_queue.size() == 0 && !issue_offered)
       fail("bench: no operation left waiting for the enable");
     ring_step();

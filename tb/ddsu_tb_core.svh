@@ -324,6 +324,16 @@ task automatic issue_range(int first, int count);
 endtask
 
 // everything queued is accepted and every accepted operation has returned
+// operations already accepted, while later ones may wait for the enable
+task automatic wait_in_flight(int limit, string where);
+  int unsigned start;
+  start = cycle;
+  while (outstanding_count > 0 && cycle - start < limit)
+    @(posedge clk);
+  if (outstanding_count > 0)
+    fail($sformatf("%0d operations in flight did not finish after %s", outstanding_count, where));
+endtask
+
 task automatic wait_drained(int limit, string where);
   int unsigned start;
   start = cycle;
