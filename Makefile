@@ -22,6 +22,12 @@ FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_KEY)
 GLOBAL_STAMP := $(STAMPS)/global-$(GLOBAL_KEY)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_KEY)
 
+# the slice report of database $(1) into folder $(2), against the sites written at placement
+define slice_report
+SLICE_REPORT=1 RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(2) FLOW_STAGE_DB=$(1) FLOW_SCRIPT=flow/slice.tcl $(ON_DB)
+python3 scripts/slice_check.py --columns $(COLUMNS) $(2)/slice.txt > $(2)/slice_check.txt || { cat $(2)/slice_check.txt; exit 1; }
+endef
+
 FLOOR_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def
 
 .PHONY: synth floorplan global place ci-flow check-floorplan early clean-flow
@@ -60,9 +66,7 @@ $(PLACE_STAMP): | $(GLOBAL_STAMP)
 	DEF_INPUT=$(RESULTS)/3_place.odb DEF_OUTPUT=$(RESULTS)/3_place.def $(WRITE_DEF)
 	FLOW_STAGE_DB=$(RESULTS)/3_place.odb FLOW_SDC=constraints/flow.sdc \
 		FLOW_REPORT=$(REPORTS)/3_place_checks.txt $(FLOW_CHECKS)
-	SLICE_REPORT=1 RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) FLOW_STAGE_DB=$(RESULTS)/3_place.odb \
-		FLOW_SCRIPT=flow/slice.tcl $(ON_DB)
-	python3 scripts/slice_check.py --columns $(COLUMNS) $(REPORTS)/slice.txt > $(REPORTS)/slice_check.txt
+	$(call slice_report,$(RESULTS)/3_place.odb,$(REPORTS))
 	python3 scripts/slvt_share.py $(RESULTS)/3_place.def
 	FLOW_ROUTE=1 FLOW_STAGE_DB=$(RESULTS)/3_place.odb FLOW_SDC=constraints/flow.sdc $(FLOW_REPORT) > $(REPORTS)/3_place_timing.txt 2>&1
 	touch $@
@@ -75,8 +79,7 @@ early: $(PLACE_STAMP)
 
 # CI: the flow's own checks run after global placement; the floorplan check waits for detailed
 # placement, because global placement leaves some cells in the SRAMs' halos
-ci-flow: $(PLACE_STAMP)
-	$(FLOOR_CHECK) --def $(RESULTS)/3_place.def
+ci-flow: check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

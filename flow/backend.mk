@@ -126,9 +126,7 @@ check-outline: | $(ECO_STAMP)
 ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/ddsu/eco
 check-slice: | $(ECO_STAMP)
 	mkdir -p $(ECO_REPORTS)
-	SLICE_REPORT=1 RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(ECO_REPORTS) FLOW_STAGE_DB=$(ECO_RESULTS)/6_final.odb \
-		FLOW_SCRIPT=flow/slice.tcl $(ON_DB)
-	python3 scripts/slice_check.py --columns $(COLUMNS) $(ECO_REPORTS)/slice.txt > $(ECO_REPORTS)/slice_check.txt || { cat $(ECO_REPORTS)/slice_check.txt; exit 1; }
+	$(call slice_report,$(ECO_RESULTS)/6_final.odb,$(ECO_REPORTS))
 	cat $(ECO_REPORTS)/slice_check.txt
 
 check-scan-sim: | $(ECO_STAMP)
