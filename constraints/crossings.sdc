@@ -11,9 +11,9 @@ set_false_path -hold -from [get_cells {u_ring.enable$*}] -to [get_cells u_ring.u
 # synchronized request is seen, two core edges after request rises
 set_max_delay 1111 -ignore_clock_latency -from [get_cells u_ring.transfer_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_ring.transfer_*] -to [get_clocks clk]
-# the synchronized ring reset becomes the table reset through a two-flop synchronizer
-set_max_delay 1111 -ignore_clock_latency -from [get_cells u_ring_reset.u_stage1] -to [get_cells u_table_reset.stage0*]
-set_false_path -hold -from [get_cells u_ring_reset.u_stage1] -to [get_cells u_table_reset.stage0*]
+# both ring resets, direct and clocked, become the table reset through two-flop synchronizers
+set_max_delay 1111 -ignore_clock_latency -from [get_cells {u_ring_reset.u_stage1 u_ring_reset.clocked_stage1$*}] -to [get_cells u_table_reset.stage0*]
+set_false_path -hold -from [get_cells {u_ring_reset.u_stage1 u_ring_reset.clocked_stage1$*}] -to [get_cells u_table_reset.stage0*]
 
 # core to ring crossings
 # acknowledge returns to the ring through a two-flop synchronizer

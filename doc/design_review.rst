@@ -105,3 +105,29 @@ last column names the test or run that covers the case now.
      - ``scripts/clock_report.tcl`` (``make check-clock-report``) on the
        routed design at SS and FF; sign-off figures ``clock_skew_ns`` and
        ``port_skew_ns``
+   * - R8
+     - A core reset's synchronizer output falls the moment ``rst_n``
+       falls and is the synchronous reset of every register. Falling just
+       before a ``clk`` edge, it can catch the seed read's valid flag in
+       its setup window. The flag selects the SRAM address and holds off a
+       waiting ring write, so a late-settling flag can let the SRAM sample
+       a changing address or write enable. The tables survive a core
+       reset, so later operations use the corrupted seed. The ring
+       domain's registers meet the ring reset the same way. Neither static
+       timing nor RTL simulation shows it.
+     - high
+     - Each reset synchronizer has two further plain flops on its clock,
+       and the registers take their reset from them, so it is asserted
+       and released on clock edges only. The direct output drives only
+       the port gates, which open when both are high. The table reset is
+       the AND of the direct and the clocked ring reset, each through a
+       two-flop synchronizer into ``clk``. doc/interface.rst moves the
+       first acceptance after ``rst_n`` rises to edge 5 and the first
+       packet after ``ring_rst_n`` rises to the cycle after edge 4.
+     - ``tests/units/reset_tb.sv`` (``make unit-reset``: the registers'
+       resets change only at their clock's edges under pins that fall
+       and rise at random phases; fails on the design before the fix);
+       bench runs ``test=core_reset`` and ``test=ring_reset`` (resets at
+       several phases with a table write waiting and seed reads running,
+       the tables read back)
+

@@ -178,8 +178,9 @@ loaded with 5 fF.
 
 ``iss_ready`` and ``res_valid`` are gated by the core reset without a
 clock, and ``ring_out_valid`` by the ring reset. ``rst_n`` and
-``ring_rst_n`` reach only their reset synchronizers, and the path from
-each pin is bounded to one core period.
+``ring_rst_n`` reach only their reset synchronizers, whose direct outputs
+drive only these gates and, for the ring, the table reset's synchronizer.
+The path from each pin is bounded to one core period.
 
 Resets and boot
 ---------------

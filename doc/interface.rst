@@ -274,43 +274,61 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
-is asserted asynchronously and released on its own clock through a
-two-flop synchronizer. The two are independent and may be asserted in any
-order and for any length, while the other domain keeps running.
+pin is synchronized into its own clock by two flops that assert at once
+and release on the clock. That direct output closes the domain's output
+ports the moment the pin falls. It drives no register, because it falls at
+an arbitrary point of the cycle. The registers take their synchronous reset
+from two further flops, so it is asserted and released on clock edges
+only, and a port opens only when both signals are high. The two resets are
+independent and may be asserted in any order and for any length, while the
+other domain keeps running.
 
 Core reset
 ~~~~~~~~~~
 
 While ``rst_n`` is low, ``iss_ready`` and ``res_valid`` are low, from the
-moment ``rst_n`` falls and without waiting for a clock edge. A core reset
-empties both slots, the post-processing pipeline and the result buffer, so
-every operation accepted before it is lost and returns no result. The seed
-tables, the control register and the enable are kept, and a table transfer
-in progress completes.
+moment ``rst_n`` falls and without waiting for a clock edge. The core's
+registers take the reset at the third or fourth rising edge of ``clk``
+after ``rst_n`` falls. Until then the core runs on with both ports closed,
+and what it does in those cycles is cleared by the reset and never reaches
+a port. A core reset empties both slots, the post-processing pipeline and
+the result buffer, so every operation accepted before it is lost and
+returns no result. The seed tables, the control register and the enable
+are kept, and a table transfer in progress completes.
 
 After ``rst_n`` rises, the first rising edge of ``clk`` at which ``rst_n``
-is high is edge 1. ``iss_ready`` rises after edge 2 (when the enable is
-set), so the first operation can be accepted at edge 3.
+is high is edge 1. The core's registers are held in reset up to and
+including edge 4, ``iss_ready`` rises after edge 4 (when the enable is
+set), so the first operation can be accepted at edge 5.
 
 Ring reset
 ~~~~~~~~~~
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is low, from the moment
-``ring_rst_n`` falls. A ring reset clears the ring node, the read-back
-register and the control register, so the enable falls. Operations in
-flight finish and their results are delivered, but ``iss_ready`` falls
-within four ``clk`` cycles of ``ring_rst_n`` falling, and no operation is
-accepted until a control write sets the enable again. The seed tables keep
-their contents. A table write in progress when ``ring_rst_n`` falls either
+``ring_rst_n`` falls. The node's registers take the reset at the third or
+fourth rising edge of ``ring_clk`` after ``ring_rst_n`` falls. Until then
+the node runs on with ``ring_out_valid`` closed, so a packet whose last
+byte arrives in those cycles may still act, as if it had ended just before
+the reset, while the nodes downstream see it cut. A ring reset
+clears the ring node, the read-back register and the control register, so
+the enable falls. Operations in flight finish and their results are
+delivered, but ``iss_ready`` falls within four ``clk`` cycles of
+``ring_rst_n`` falling, and no operation is accepted until a control write
+sets the enable again. The core end of the table handshake stays in reset
+until two ``clk`` edges after the node's registers leave reset, so it never
+sees the enable from before the reset again. The seed tables keep their
+contents. A table write in progress when ``ring_rst_n`` falls either
 writes its whole word or nothing; which of the two is free.
 
-After ``ring_rst_n`` rises, the node neither decodes nor forwards any byte
-until it has seen ``ring_in_valid`` low for one ``ring_clk`` cycle. A
-packet that is already under way when the node leaves reset is therefore
-ignored and not forwarded. The first packet that starts after that idle
-cycle is decoded and forwarded normally. A packet can start in the second
-``ring_clk`` cycle after the edge at which the node first samples
-``ring_rst_n`` high, if ``ring_in_valid`` was low in the first.
+After ``ring_rst_n`` rises, the first rising edge of ``ring_clk`` at which
+``ring_rst_n`` is high is edge 1, and the node's registers are held in
+reset up to and including edge 4. The node then neither decodes nor
+forwards any byte until it has seen ``ring_in_valid`` low for one
+``ring_clk`` cycle. A packet that is already under way when the node
+leaves reset is therefore ignored and not forwarded. The first packet that
+starts after that idle cycle is decoded and forwarded normally. A packet
+can start in the cycle after edge 4 (sampled at edge 5), if
+``ring_in_valid`` was low in the cycle before edge 4.
 
 The enable
 ~~~~~~~~~~
@@ -420,7 +438,7 @@ Status word
    * - 3
      - result buffer not empty
    * - 4
-     - core domain in reset
+     - core registers held in reset
    * - 5
      - transfer overrun, since the last ring reset
    * - 63:6
@@ -500,7 +518,7 @@ Requests that meet
    * - packet cut by ``ring_in_valid`` falling or by a ring reset
      - discarded, as above; the next whole packet acts normally
    * - ``iss_valid`` held through a core reset
-     - nothing is accepted while ``rst_n`` is low; the first acceptance is
-       at edge 3 after release
+     - nothing is accepted from the moment ``rst_n`` falls; the first
+       acceptance is at edge 5 after release
    * - ``res_ready`` low for any time
      - results wait in the buffer; none is dropped or reordered

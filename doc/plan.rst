@@ -64,7 +64,8 @@ Units
      - two-flop synchronizer
    * - ``ddsu_reset_sync``
      - ``u_core_reset``, ``u_ring_reset``
-     - reset synchronizer, asserted asynchronously
+     - reset synchronizer, a direct output asserted asynchronously for the
+       port gates and a clocked one for the registers
    * - ``ddsu_clock_gate``
      - 20, named ``u_gate_*`` (see Clocking)
      - ``ICGx1`` wrapper, SE on ``scan_en``
@@ -77,18 +78,32 @@ Resets
 
 Three reset signals run inside the macro. ``core_reset_n`` is ``rst_n``
 through ``u_core_reset`` and ``ring_reset_n`` is ``ring_rst_n`` through
-``u_ring_reset``. Both are asserted asynchronously and released on their
-clocks by two ``DFFASRHQNx1`` flops each. These four flops are the only
-registers left off the scan chains. ``table_reset_n`` is ``ring_reset_n`` carried into the
-``clk`` domain through a ``ddsu_sync``. It resets the ``clk`` end of the
-table handshake, the SRAM write and read-back path and the enable's
-synchronizer, so a core reset never cuts a table transfer or clears the
-enable. Every other register takes a synchronous reset, because the kit's
-scan flops have no asynchronous one. Datapath registers that are always
-written before they are read have no reset. ``core_reset_n`` gates
-``iss_ready`` and ``res_valid``, and ``ring_reset_n`` gates
+``u_ring_reset``. Each ``ddsu_reset_sync`` has two ``DFFASRHQNx1`` flops
+that assert at once and release on the clock, and two plain flops behind
+them on the same clock. The first pair's direct output falls at an
+arbitrary point of the cycle, so it drives only the port gates, and the
+registers take ``core_reset_n`` or ``ring_reset_n`` from the second pair,
+which is asserted and released on clock edges only. The four
+``DFFASRHQNx1`` flops are the only registers left off the scan chains.
+
+``table_reset_n`` carries the ring reset into the ``clk`` domain. Both the
+direct and the clocked ring reset pass through a bit of ``u_table_reset``
+(a two-bit ``ddsu_sync``), and the table reset is their AND. The direct one
+closes the table side within three ``clk`` edges of ``ring_rst_n``
+falling, and the clocked one holds it closed until the ring node has
+cleared the enable. It resets the ``clk`` end of the table handshake, the
+SRAM write and read-back path and the enable's synchronizer, so a core
+reset never cuts a table transfer or clears the enable. Every other
+register takes a synchronous reset, because the kit's scan flops have no
+asynchronous one. Datapath registers that are always written before they
+are read have no reset.
+
+``core_open`` (the core's direct reset AND ``core_reset_n``) gates
+``iss_ready`` and ``res_valid``, and ``ring_open`` gates
 ``ring_out_valid``, so no port transfers from the moment its reset pin
-falls.
+falls until the registers behind it leave reset. In the two or three
+cycles between the pin falling and the clocked reset, the logic runs on
+behind closed ports, and the reset then clears whatever it did.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~

@@ -40,29 +40,42 @@ module ddsu #(
 
     // resets
     wire core_reset_n;
+    wire core_open;
+    wire ring_direct_reset_n;
     wire ring_reset_n;
+    wire ring_open;
+    wire [1:0] table_reset_sync;
     wire table_reset_n;
 
     ddsu_reset_sync u_core_reset (
-        .clk           (clk),
-        .async_reset_n (rst_n),
-        .reset_n       (core_reset_n)
+        .clk            (clk),
+        .async_reset_n  (rst_n),
+        .direct_reset_n (),
+        .reset_n        (core_reset_n),
+        .port_open      (core_open)
     );
 
     ddsu_reset_sync u_ring_reset (
-        .clk           (ring_clk),
-        .async_reset_n (ring_rst_n),
-        .reset_n       (ring_reset_n)
+        .clk            (ring_clk),
+        .async_reset_n  (ring_rst_n),
+        .direct_reset_n (ring_direct_reset_n),
+        .reset_n        (ring_reset_n),
+        .port_open      (ring_open)
     );
 
-    // the ring reset reaches the clk domain two edges late, and is itself
-    // the synchronizer's input, so the synchronizer has no reset of its own
-    ddsu_sync u_table_reset (
+    // the direct ring reset closes the table side within a few core cycles, and
+    // the clocked one keeps it closed until the ring node has cleared the enable;
+    // each is itself a synchronizer input, so the synchronizer has no reset
+    ddsu_sync #(
+        .WIDTH (2)
+    ) u_table_reset (
         .clk      (clk),
         .reset_n  (1'b1),
-        .data_in  (ring_reset_n),
-        .data_out (table_reset_n)
+        .data_in  ({ring_reset_n, ring_direct_reset_n}),
+        .data_out (table_reset_sync)
     );
+
+    assign table_reset_n = &table_reset_sync;
 
     // issue
     wire        unit_enable;
@@ -79,6 +92,7 @@ module ddsu #(
     ddsu_issue u_issue (
         .clk          (clk),
         .core_reset_n (core_reset_n),
+        .core_open    (core_open),
         .unit_enable  (unit_enable),
         .iss_valid    (iss_valid),
         .iss_ready    (iss_ready),
@@ -300,6 +314,7 @@ module ddsu #(
     ddsu_pack u_pack (
         .clk               (clk),
         .core_reset_n      (core_reset_n),
+        .core_open         (core_open),
         .scan_en           (scan_en),
         .rnd_valid         (rnd_valid),
         .rnd_ready         (rnd_ready),
@@ -326,6 +341,7 @@ module ddsu #(
     ddsu_ring u_ring (
         .ring_clk         (ring_clk),
         .ring_reset_n     (ring_reset_n),
+        .ring_open        (ring_open),
         .ring_in_valid    (ring_in_valid),
         .ring_in_data     (ring_in_data),
         .ring_out_valid   (ring_out_valid),

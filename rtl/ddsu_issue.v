@@ -1,6 +1,7 @@
 module ddsu_issue (
     input  wire        clk,
     input  wire        core_reset_n,
+    input  wire        core_open,
     input  wire        unit_enable,
 
     input  wire        iss_valid,
@@ -24,13 +25,16 @@ module ddsu_issue (
 );
 
     reg  [1:0] slot_taken;
+    wire       ready;
     wire       accept;
     wire       allocated_slot;
 
-    // core_reset_n comes straight from the reset synchronizer, so the port
-    // closes as soon as rst_n falls instead of at the next edge
-    assign iss_ready = core_reset_n & unit_enable & ~(slot_taken[0] & slot_taken[1]);
-    assign accept = iss_valid & iss_ready;
+    // core_open falls with rst_n, so the port closes before the next edge. It
+    // reaches no register: one taken in the cycles before the clocked reset
+    // arrives is cleared by it and never leaves the core.
+    assign ready = core_reset_n & unit_enable & ~(slot_taken[0] & slot_taken[1]);
+    assign iss_ready = core_open & ready;
+    assign accept = iss_valid & ready;
     assign allocated_slot = slot_taken[0];
     assign slot_held = slot_taken;
 

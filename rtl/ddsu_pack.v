@@ -1,6 +1,7 @@
 module ddsu_pack (
     input  wire        clk,
     input  wire        core_reset_n,
+    input  wire        core_open,
     input  wire        scan_en,
 
     input  wire        rnd_valid,
@@ -369,7 +370,7 @@ module ddsu_pack (
         tail_tag <= stage2_tag;
     end
 
-    assign res_valid = core_reset_n & head_valid;
+    assign res_valid = core_open & head_valid;
     assign res_data = head_data;
     assign res_flags = head_flags;
     assign res_tag = head_tag;

@@ -1,6 +1,7 @@
 module ddsu_ring (
     input  wire        ring_clk,
     input  wire        ring_reset_n,
+    input  wire        ring_open,
     input  wire        ring_in_valid,
     input  wire [7:0]  ring_in_data,
     output wire        ring_out_valid,
@@ -264,9 +265,8 @@ module ddsu_ring (
         end
     end
 
-    // the reset gates valid combinationally so the port is quiet from the
-    // moment ring_rst_n falls, before any ring_clk edge
-    assign ring_out_valid = out_valid & ring_reset_n;
+    // ring_open falls with ring_rst_n, so the port is quiet before the next edge
+    assign ring_out_valid = out_valid & ring_open;
     assign ring_out_data = out_data;
 
     ddsu_sync u_acknowledge_sync (

@@ -44,8 +44,8 @@ reason = "table acknowledge, core to ring through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_reset.u_stage1"]
-reason = "the synchronized ring reset enters the core through the two flops of u_table_reset and becomes the table reset"
+from = ["u_ring_reset.u_stage1", "u_ring_reset.clocked_stage1"]
+reason = "the direct and the clocked ring reset each enter the core through two flops of u_table_reset, and together make the table reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -402,6 +402,45 @@ module ddsu_tb;
     wait_drained(400 * vector_count, "shuffled vectors");
   endtask
 
+  // a reset pin falls a few ps before an edge, just after one or mid-cycle
+  function automatic realtime pin_phase(int kind, realtime period);
+    case (kind)
+      0: return period - 0.003;
+      1: return 0.001;
+      default: return period / 2.0;
+    endcase
+  endfunction
+
+  function automatic string phase_name(int kind);
+    case (kind)
+      0: return "a few ps before";
+      1: return "just after";
+      default: return "midway between";
+    endcase
+  endfunction
+
+  function automatic realtime pin_width(int kind);
+    case (kind)
+      0: return 0.004;
+      1: return 0.45;
+      2: return 2.4;
+      default: return 12.3;
+    endcase
+  endfunction
+
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  // a pin that rises in the time step of an edge of its clock races that edge, so the rise moves 7 ps on
+  task automatic clear_of_edge(realtime edge_time, realtime period);
+    realtime since;
+    since = $realtime - edge_time;
+    if (since < 0.002 || since > period - 0.002)
+      #0.007;
+  endtask
+
   task automatic core_reset_pulse(int hold, realtime phase);
     @(posedge clk);
     #(phase);
@@ -420,6 +459,37 @@ module ddsu_tb;
     rst_n = 1'b0;
     repeat (hold) @(posedge clk);
     #0.55;
+    rst_n = 1'b1;
+    core_reset_busy = 1'b0;
+  endtask
+
+  // clk edges from the tenth byte of a table write to offering one or two operations, and from there to the
+  // reset, so that the pin falls while their seed reads hold off the write at the nominal clocks
+  int lookup_accept[4] = '{2, 3, 3, 3};
+  int lookup_fall[4] = '{5, 4, 5, 4};
+  int lookup_operations[4] = '{2, 1, 2, 2};
+
+  int core_falls_ready = 0;
+  int core_falls_result = 0;
+
+  // operations offered accept_offset clk edges after the tenth byte of a table write, so that their seed
+  // reads meet the write, and rst_n low from fall_offset edges after that
+  task automatic core_reset_in_lookups(int accept_offset, int fall_offset, int first, int operations,
+                                       realtime phase, realtime width);
+    do
+      @(byte_sampled);
+    while (sent_bytes != 10);
+    repeat (accept_offset) @(posedge clk);
+    #0.1;
+    for (int i = 0; i < operations; i++)
+      issue_queue.push_back(first + i);
+    repeat (fall_offset) @(posedge clk);
+    #(phase);
+    core_falls_ready += int'(iss_ready);
+    core_falls_result += int'(res_valid);
+    rst_n = 1'b0;
+    #(width);
+    clear_of_edge(clk_edge_time, clk_period);
     rst_n = 1'b1;
     core_reset_busy = 1'b0;
   endtask
@@ -457,7 +527,7 @@ module ddsu_tb;
     // in traffic, iss_valid held
     ready_mode = 1;
     ready_percent = 60;
-    expect_edge3_accept = 1'b1;
+    expect_edge5_accept = 1'b1;
     issue_range(0, 120);
     for (int r = 0; r < 4; r++) begin
       wait_cycles(80 + random_below(120));
@@ -468,12 +538,12 @@ module ddsu_tb;
       end
       core_reset_pulse(holds[r], 0.15 + 0.2 * r);
       ready_mode = 1;
-      wait_cycles(4);
+      wait_cycles(6);
     end
-    if (edge3_accepts != 4)
-      fail($sformatf("%0d of 4 core resets had their first acceptance at edge 3", edge3_accepts));
+    if (edge5_accepts != 4)
+      fail($sformatf("%0d of 4 core resets had their first acceptance at edge 5", edge5_accepts));
     wait_drained(100000, "traffic with core resets");
-    expect_edge3_accept = 1'b0;
+    expect_edge5_accept = 1'b0;
     ring_step();
     check_status(64'h1, '1, "idle after core resets");
 
@@ -513,7 +583,7 @@ module ddsu_tb;
     end
 
     // held across three broadcast writes
-    expect_edge3_accept = 1'b1;
+    expect_edge5_accept = 1'b1;
     ready_mode = 1;
     issue_range(120, 40);
     wait_cycles(60);
@@ -529,16 +599,50 @@ module ddsu_tb;
     @(posedge clk);
     #0.45;
     rst_n = 1'b1;
-    wait_cycles(4);
-    if (edge3_accepts != 5)
-      fail("no acceptance at edge 3 after the reset held across table writes");
+    wait_cycles(6);
+    if (edge5_accepts != 5)
+      fail("no acceptance at edge 5 after the reset held across table writes");
     ring_step();
     for (int k = 0; k < 8; k++)
       check_entry(sweep[k], sweep_word[k], "table read-back after the core resets");
     wait_drained(100000, "traffic after the long reset");
 
+    // rst_n at three phases of the clk period while a table write waits for seed reads, a result waiting
+    expect_edge5_accept = 1'b1;
+    begin
+      int accepts_before;
+      accepts_before = edge5_accepts;
+      for (int c = 0; c < 12; c++) begin
+        int k;
+        int j;
+        k = c % 8;
+        j = c % 4;
+        sweep_word[k] = {4'h0, 8'(96 + c), 20'(random_word()), 32'(random_word())};
+        ready_mode = 3;
+        issue_queue.push_back((c * 37) % count);
+        wait (res_valid);
+        core_reset_busy = 1'b1;
+        fork
+          core_reset_in_lookups(lookup_accept[j], lookup_fall[j], (c * 11) % (count - 2), lookup_operations[j],
+                                pin_phase(c / 4, clk_period), pin_width((c + c / 4) % 4));
+        join_none
+        ring_write(sweep[k], sweep_word[k], 1'(c), c % 2 ? 4'(c) : 4'd0);
+        wait_core_settled();
+        ready_mode = 0;
+        check_entry(sweep[k], sweep_word[k], $sformatf("rst_n low %s clk edges while a table write waited",
+                                                       phase_name(c / 4)));
+        wait_drained(20000, $sformatf("operations after rst_n fell %s clk edges", phase_name(c / 4)));
+      end
+      if (edge5_accepts != accepts_before + 12)
+        fail($sformatf("%0d of 12 resets at a phase of the clk period had their first acceptance at edge 5",
+                       edge5_accepts - accepts_before));
+      if (core_falls_ready == 0 || core_falls_result == 0)
+        fail($sformatf("bench: rst_n fell %0d times with iss_ready high and %0d with res_valid high",
+                       core_falls_ready, core_falls_result));
+    end
+
     // results waiting when rst_n falls
-    expect_edge3_accept = 1'b0;
+    expect_edge5_accept = 1'b0;
     ready_mode = 3;
     issue_range(160, count - 160);
     wait (res_valid);
@@ -559,6 +663,39 @@ module ddsu_tb;
         return sweep_word[k];
     return image[address];
   endfunction
+
+  bit ring_reset_busy = 1'b0;
+  int ring_falls_open = 0;
+
+  // operations offered accept_offset clk edges after the tenth byte of a table write, and ring_rst_n low
+  // from fall_offset edges of clk after that byte, or of ring_clk after the last byte of the write
+  task automatic ring_reset_in_lookups(int accept_offset, int first, int operations, bit on_ring_clk,
+                                       int fall_offset, realtime phase, realtime width);
+    do
+      @(byte_sampled);
+    while (sent_bytes != 10);
+    fork
+      begin
+        repeat (accept_offset) @(posedge clk);
+        #0.1;
+        for (int i = 0; i < operations; i++)
+          issue_queue.push_back(first + i);
+      end
+      begin
+        if (on_ring_clk)
+          repeat (1 + fall_offset) @(posedge ring_clk);
+        else
+          repeat (fall_offset) @(posedge clk);
+        #(phase);
+        ring_falls_open += int'(ring_out_valid);
+        ring_rst_n = 1'b0;
+        #(width);
+        clear_of_edge(ring_edge_time, RING_PERIOD);
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_reset_busy = 1'b0;
+  endtask
 
   // ring resets
   task automatic run_ring_reset();
@@ -637,6 +774,64 @@ module ddsu_tb;
         fail($sformatf("ring reset %0d cycles after a table write: word %0d reads %h, expected %h or %h",
                        t, target, read_back, word, previous));
       previous = read_back;
+    end
+    ring_write(target, image[target]);
+    check_entry(target, image[target], "table word restored");
+
+    // ring_rst_n at three phases of the clk period while the write waits for seed reads, and at three of the
+    // ring_clk period with seed reads running, both while the packet's extra bytes pass
+    begin
+      int written;
+      written = 0;
+      previous = image[target];
+      enable_unit("enable before ring resets at a phase of the clock period");
+      for (int c = 0; c < 18; c++) begin
+        byte_list packet;
+        bit on_ring_clk;
+        int kind;
+        int j;
+        int accept_offset;
+        int operations;
+        int fall_offset;
+        realtime phase;
+        string where;
+        on_ring_clk = c >= 12;
+        kind = on_ring_clk ? c % 3 : c / 4;
+        j = c % 4;
+        phase = pin_phase(kind, on_ring_clk ? RING_PERIOD : clk_period);
+        where = $sformatf("ring reset %s %s edges", phase_name(kind), on_ring_clk ? "ring_clk" : "clk");
+        accept_offset = on_ring_clk ? 3 : lookup_accept[j];
+        operations = on_ring_clk ? 2 : lookup_operations[j];
+        fall_offset = on_ring_clk ? int'(kind == 1) : lookup_accept[j] + lookup_fall[j];
+        word = {4'h0, 8'(48 + c), 20'(random_word()), 32'(random_word())};
+        packet = write_packet(target, word, 1'(c), c % 2 ? 4'(c) : 4'd0, 6'd0);
+        repeat (6)
+          packet.push_back(8'(random_word()));
+        ring_wait_transfer(11);
+        ring_reset_busy = 1'b1;
+        fork
+          ring_reset_in_lookups(accept_offset, (c * 5) % (count - 2), operations, on_ring_clk, fall_offset, phase,
+                                pin_width((c + c / 4) % 4));
+        join_none
+        ring_send(packet);
+        wait (!ring_reset_busy);
+        ring_step();
+        ring_wait_armed();
+        last_transfer_cycle = last_byte_cycle - 6;
+        read_entry(target, read_back, where);
+        if (read_back != word && read_back != previous)
+          fail($sformatf("%s: word %0d reads %h, expected %h or %h", where, target, read_back, word, previous));
+        if (read_back == word)
+          written++;
+        previous = read_back;
+        wait_in_flight(5000, where);
+        check_status(64'h0, 64'h1, {"enable after a ", where});
+        enable_unit({"enable after a ", where});
+        wait_drained(20000, {"operations after a ", where});
+      end
+      $display("[%0.3f ns] %0d of 18 table writes met by a ring reset were written", $realtime, written);
+      if (ring_falls_open == 0)
+        fail("bench: ring_rst_n never fell with ring_out_valid high");
     end
     ring_write(target, image[target]);
     check_entry(target, image[target], "table word restored");

@@ -55,8 +55,8 @@ int unsigned enable_write_cycle = 0;
 bit enable_seen = 1'b0;
 int unsigned enable_rise_cycle = 0;
 int unsigned enable_clear_from = 2;
-bit expect_edge3_accept = 1'b0;
-int edge3_accepts = 0;
+bit expect_edge5_accept = 1'b0;
+int edge5_accepts = 0;
 
 initial
   for (int t = 0; t < 64; t++) begin
@@ -205,16 +205,16 @@ always @(posedge clk) begin : core_monitor
       fail("res_valid high while rst_n is low");
   end
   if (rst_n && core_released) begin
-    if ((cycle == core_release_cycle || cycle == core_release_cycle + 1) && (iss_ready || res_valid))
+    if (cycle - core_release_cycle <= 3 && (iss_ready || res_valid))
       fail($sformatf("iss_ready %b res_valid %b at edge %0d after rst_n rose", iss_ready, res_valid,
                      cycle - core_release_cycle + 1));
-    if (cycle == core_release_cycle + 2 && !enable_clear && ring_rst_n) begin
+    if (cycle == core_release_cycle + 4 && !enable_clear && ring_rst_n) begin
       if (!iss_ready)
-        fail("iss_ready low at edge 3 after rst_n rose, with the enable set");
+        fail("iss_ready low at edge 5 after rst_n rose, with the enable set");
       else if (iss_valid)
-        edge3_accepts++;
-      else if (expect_edge3_accept)
-        fail("bench: no operation offered at edge 3");
+        edge5_accepts++;
+      else if (expect_edge5_accept)
+        fail("bench: no operation offered at edge 5");
     end
   end
   if (enable_clear && cycle >= enable_clear_from && iss_ready)
@@ -266,7 +266,8 @@ always @(negedge rst_n)
         cancelled_total++;
       end
     outstanding_count = 0;
-    #0.01;
+    // 1 ps is the bench's precision, so this is the first time step after the fall
+    #0.001;
     if (iss_ready || res_valid)
       fail($sformatf("iss_ready %b res_valid %b just after rst_n fell", iss_ready, res_valid));
   end

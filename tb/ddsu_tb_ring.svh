@@ -17,6 +17,8 @@ always @(posedge ring_clk)
 int unsigned last_byte_cycle = 0;
 int unsigned last_transfer_cycle = 0;
 event last_byte_sampled;
+event byte_sampled;
+int sent_bytes = 0;
 int unsigned ring_release_cycle = 0;
 bit ring_reset_event = 1'b0;
 bit ring_pin_event = 1'b0;
@@ -62,7 +64,7 @@ always @(posedge ring_clk) begin : ring_monitor
       fail($sformatf("ring_out_valid high with no byte due (ring_out_data %h)", ring_out_data));
   end
 
-  // the node leaves reset two edges after the pin rises and then waits for an idle cycle
+  // the node is held in reset through edge 4 after the pin rises and then waits for an idle cycle
   if (in_reset) begin
     monitor_since_release = ring_rst_n ? 1 : 0;
     monitor_armed = 1'b0;
@@ -72,7 +74,7 @@ always @(posedge ring_clk) begin : ring_monitor
     if (monitor_since_release < 1000)
       monitor_since_release++;
     if (!ring_in_valid) begin
-      if (monitor_since_release >= 2)
+      if (monitor_since_release >= 4)
         monitor_armed = 1'b1;
       monitor_packet_forward = 1'b0;
       monitor_due = 1'b0;
@@ -100,7 +102,7 @@ always @(negedge ring_rst_n)
     ring_reset_event = 1'b1;
     enable_clear = 1'b1;
     enable_clear_from = cycle + 4;
-    #0.01;
+    #0.001;
     if (ring_out_valid)
       fail("ring_out_valid high just after ring_rst_n fell");
   end
@@ -138,13 +140,13 @@ task automatic master_idle(int count);
   repeat (count) master_step();
 endtask
 
-// a packet may start in the second cycle after the first edge that sees ring_rst_n high
+// a packet may start in the cycle after edge 4, edge 1 being the first that sees ring_rst_n high
 task automatic master_wait_armed();
   if (!ring_rst_n) begin
     wait (ring_rst_n);
     master_step();
   end
-  while (ring_cycle < ring_release_cycle + 2)
+  while (ring_cycle < ring_release_cycle + 4)
     master_step();
 endtask
 
@@ -159,6 +161,8 @@ task automatic master_send(byte_list bytes, int enable_action);
     ring_in_valid = 1'b1;
     ring_in_data = bytes[i];
     @(posedge ring_clk);
+    sent_bytes = i + 1;
+    ->byte_sampled;
     if (i == bytes.size() - 1) begin
       last_byte_cycle = ring_cycle;
       if (enable_action == 1) begin
@@ -210,12 +214,12 @@ task automatic master_send_cut(byte_list bytes, int reset_slot, int hold);
   master_wait_armed();
 endtask
 
-// the packet starts one cycle early, in the first cycle after the first edge that sees ring_rst_n high
+// the packet starts one cycle early, its header sampled at edge 4 after ring_rst_n rises
 task automatic master_reset_early(byte_list bytes, int hold);
   ring_in_valid = 1'b0;
   master_reset_pulse(hold);
-  master_step();
-  if (ring_cycle != ring_release_cycle + 1)
+  repeat (3) master_step();
+  if (ring_cycle != ring_release_cycle + 3)
     fail($sformatf("bench: early packet %0d ring cycles after the release", ring_cycle - ring_release_cycle));
   master_send(bytes, 0);
   master_wait_armed();

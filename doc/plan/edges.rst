@@ -18,10 +18,12 @@ An operation is accepted at an edge where ``iss_valid`` and
 ``iss_tag`` are loaded into the ``acc_*`` register at that edge, and
 ``acc_valid`` is high for the one following cycle.
 
-``iss_ready`` is ``core_reset_n & unit_enable`` and at least one slot
-free. It is a gate on register outputs only, so it never depends on
-``iss_valid`` or ``res_ready``, and it falls as soon as ``rst_n`` falls
-because ``core_reset_n`` is asserted asynchronously by its synchronizer.
+``iss_ready`` is ``core_open & core_reset_n & unit_enable`` and at least
+one slot free. It is a gate on register outputs only, so it never depends
+on ``iss_valid`` or ``res_ready``, and it falls as soon as ``rst_n`` falls
+because ``core_open`` is asserted asynchronously by the reset
+synchronizer. The slots are allocated on ``iss_valid`` and the same terms
+without ``core_open``, so the asynchronous signal reaches no register.
 
 .. list-table:: issue registers
    :header-rows: 1
@@ -313,8 +315,11 @@ The buffer has two entries. The head entry drives ``res_data``,
 second entry fills only while the head waits. A transfer moves the
 second entry into the head. Each entry's data, flags and tag are clocked
 through a clock gate (``u_gate_head``, ``u_gate_tail``) that opens only when
-the entry loads. ``res_valid`` is ``core_reset_n`` and the
-head's valid bit, so it falls as soon as ``rst_n`` falls.
+the entry loads. ``res_valid`` is ``core_open`` and the head's valid bit,
+so it falls as soon as ``rst_n`` falls. A transfer is taken on the head's
+valid bit and ``res_ready``, without ``core_open``, and in the cycles
+before the clocked reset arrives it can only remove a result that the
+reset removes anyway.
 ``result_pending`` is the head's valid bit.
 
 The two stages never stall. Instead ``rnd_ready`` is high only while at
@@ -355,7 +360,10 @@ normal range, which a divide of 16-digit operands cannot reach), and
 works out, for each, the unpack outputs and the exact ``T`` and sticky
 bit that the remainder unit must deliver. It rounds ``T`` with
 Python's ``decimal`` module at the preferred exponent and stops if that
-differs from the vector, so the derivation cannot hide a fault. The
+differs from the vector, so the derivation cannot hide a fault. It also
+adds 288 records for pack alone, each a 17-digit ``T`` with the sticky bit
+clear and digit 17 from 1 to 9, at exponents 7, -20, -383 and 384, so that
+inexact and the exponent of a result cut by rounding are checked. The
 testbench feeds each vector to unpack and compares every output. It then
 feeds pack with unpack's own outputs and the derived ``T`` and compares
 the result word, flags and tag with the vector. The list runs three
@@ -364,14 +372,19 @@ held high while the three-cycle latency is checked on every result, and
 after a core reset asserted in mid traffic, which must leave no record
 behind. A reference model of the two slots checks ``ddsu_issue`` in every
 cycle, under a random ``unit_enable``, random releases and the same
-reset, and the reset check requires ``iss_ready``, ``res_valid`` and
-``rnd_ready`` to be low before the next edge.
+reset. The bench drives ``core_open`` and ``core_reset_n`` as the reset
+synchronizer does, ``core_open`` falling with the pin and the clocked
+reset two edges later. It requires ``iss_ready`` and ``res_valid`` low in
+every cycle while the port is closed, acceptance to follow the slots
+without ``core_open``, and ``rnd_ready`` low after the clocked reset.
 
-The testbench passes on all 6,984 vectors in the simulator and in
+The testbench passes on all 8,930 results in the simulator and in
 Verilator. It was seen to fail on each of 18 hand-made faults, among them
 half-even rounding taken as half-up, no trailing zeros dropped, the
 exponent left as it was after a carry out, the sticky input ignored, the
 signalling-NaN order reversed, the seed field swapped, a slot never
 released, a third record let into the pack unit, and ``iss_ready`` or
-``res_valid`` left open during reset. Gate-level and four-state runs of
-these units alone were not made.
+``res_valid`` left open during reset, and on three made after the port
+gate was added: ``res_valid`` gated by the clocked reset, ``iss_ready``
+without ``core_open``, and inexact taken from the remainder alone.
+Gate-level and four-state runs of these units alone were not made.

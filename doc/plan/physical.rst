@@ -489,8 +489,10 @@ check, and every other path between the clocks stays timed.
    * - ``u_ring.transfer_*`` to ``clk``
      - the bundle is held from request to acknowledge and read two core
        edges after request rises
-   * - ``u_ring_reset.u_stage1`` to ``u_table_reset``
-     - two-flop synchronizer that makes the table reset
+   * - ``u_ring_reset.u_stage1`` and ``u_ring_reset.clocked_stage1`` to
+       ``u_table_reset``
+     - a two-flop synchronizer for each, whose outputs together make the
+       table reset
    * - ``u_ring.acknowledge`` to ``u_ring.u_acknowledge_sync``
      - two-flop synchronizer into ``ring_clk``
    * - ``u_ring.answer*`` to ``ring_clk``
@@ -498,7 +500,7 @@ check, and every other path between the clocks stays timed.
        after the synchronized acknowledge
    * - ``rst_n``, ``ring_rst_n``
      - asynchronous pins that reach only their reset synchronizers, whose
-       outputs also close ``iss_ready``, ``res_valid`` and
+       direct outputs also close ``iss_ready``, ``res_valid`` and
        ``ring_out_valid``
 
 Placement results

@@ -19,8 +19,9 @@ input pins and the output register. A byte is a header when
 that began with such a header is decoded and forwarded, which gives the
 rule that a node leaving reset waits for an idle cycle. The register that
 holds the previous cycle's valid has no reset, so it samples the ring
-during reset as well, and a header in the second cycle after the
-synchronizer first samples ``ring_rst_n`` high is recognised.
+during reset as well, and a header sampled at the first edge after the
+node's registers leave reset (edge 5 after ``ring_rst_n`` rises) is
+recognised.
 
 A byte counter gives each byte's position in the packet, saturating at 15.
 An action takes place at the edge that samples the last byte of its
@@ -77,7 +78,7 @@ is discarded without further logic.
      - ``ring_reset_n``, none
      - output register
 
-``ring_out_valid`` is ``out_valid`` ANDed with ``ring_reset_n`` after the
+``ring_out_valid`` is ``out_valid`` ANDed with ``ring_open`` after the
 register, so it falls as soon as ``ring_rst_n`` falls.
 
 Control bits 7:1 have no function and are not stored. The flag byte of a
@@ -232,30 +233,41 @@ Resets
      - source
      - resets here
    * - ``ring_reset_n``
-     - ``u_ring_reset`` (``ddsu_reset_sync`` on ``ring_clk``)
-     - ring half of the node, ``u_acknowledge_sync``, gates
-       ``ring_out_valid``
+     - ``u_ring_reset`` (``ddsu_reset_sync`` on ``ring_clk``), clocked
+       output
+     - ring half of the node, ``u_acknowledge_sync``
+   * - ``ring_open``
+     - ``u_ring_reset``, direct output AND clocked output
+     - gates ``ring_out_valid``
    * - ``table_reset_n``
-     - ``u_table_reset`` (``ddsu_sync`` on ``clk`` of ``ring_reset_n``)
+     - ``u_table_reset`` (two-bit ``ddsu_sync`` on ``clk`` of the direct
+       and the clocked ring reset), both bits high
      - ``clk`` half of the node, ``u_request_sync``, ``u_enable_sync``,
        the ring access path of ``ddsu_seed``
    * - ``core_reset_n``
-     - ``u_core_reset`` (``ddsu_reset_sync`` on ``clk``)
+     - ``u_core_reset`` (``ddsu_reset_sync`` on ``clk``), clocked output
      - lookup valid bits of ``ddsu_seed``, read as status bit 4
 
 A core reset reaches neither half of the handshake nor the enable, so a
 transfer under way completes and the enable is kept. A status request made
-during a core reset reports bit 4 set.
+while the core's registers are held in reset reports bit 4 set.
 
-A ring reset resets both halves, the ring half at once and the ``clk``
-half two or three ``clk`` edges later, and both stay in reset until two
-``clk`` edges after ``ring_reset_n`` rises. ``request`` is cleared at the
-first ``ring_clk`` edge of the reset, at least one ring period before the
-``clk`` half leaves reset, so the ``clk`` half never finds a stale request,
-and ``acknowledge`` is cleared within four ``clk`` cycles, before the ring
-half leaves reset. Each end therefore finds the other's line low when it
-starts again. An SRAM write is a single cycle, so a table write cut by a
-ring reset writes the whole word or nothing.
+A ring reset resets both halves. The ``clk`` half takes it two or three
+``clk`` edges after ``ring_rst_n`` falls, through the direct bit of
+``u_table_reset``. The ring half takes it at the third or fourth ring
+edge, from the clocked output, and runs on until then behind a closed
+``ring_out_valid``. A transfer that it starts in those cycles reaches a
+``clk`` half that is already in reset, or one that completes the single
+cycle SRAM write before its reset, so the word is written whole or not at
+all. The ring half leaves reset after edge 4 of the release, and the
+``clk`` half two or three ``clk`` edges after that, through the clocked
+bit. ``request`` is cleared at every ring edge of the ring half's reset,
+so the ``clk`` half never finds a stale request, and ``acknowledge`` is
+cleared within four ``clk`` cycles of ``ring_rst_n`` falling, long before
+the ring half leaves reset. Each end therefore finds the other's line low
+when it starts again. The enable is cleared by the ring half's reset
+before the ``clk`` half leaves its own, so ``u_enable_sync`` never passes
+the enable from before the reset.
 
 A packet cut by a ring reset of this node loses its tail, because the node
 waits for an idle cycle. A node downstream sees the packet's valid fall
@@ -279,3 +291,13 @@ ring accesses. Every transfer is timed against the bound, and the longest
 seen was 7 ring cycles. It runs in the simulator from the kit's cell models
 and in Verilator, which needs ``tests/units/ring_cells.v`` in place of the
 kit's model of the reset synchronizer's flop.
+
+``tests/units/reset_tb.sv`` (``make unit-reset``) runs the whole RTL top
+with both reset pins pulsed at random phases for 60 us, many pulses
+shorter than a clock period. It requires ``u_core_reset.reset_n`` and
+``table_reset_n`` to change only at a ``clk`` edge and
+``u_ring_reset.reset_n`` only at a ``ring_clk`` edge, and ``iss_ready``,
+``res_valid`` and ``ring_out_valid`` to be low in the time step after a
+pin falls and at every edge while the registers behind them are in
+reset. It fails on the design before the clocked reset was added, where
+the registers' reset fell between edges.

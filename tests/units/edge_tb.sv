@@ -5,7 +5,10 @@ module edge_tb;
     localparam int LIMIT = 20;
 
     logic clk = 1'b0;
+    logic direct_reset_n = 1'b0;
+    logic reset_stage = 1'b0;
     logic core_reset_n = 1'b0;
+    wire  core_open;
     int   cycle = 0;
     int   passed = 0;
     int   failed = 0;
@@ -15,6 +18,15 @@ module edge_tb;
     always @(posedge clk) begin
         cycle <= cycle + 1;
     end
+
+    // as in the top's synchronizer, the port gate falls with the pin and the
+    // clocked reset two edges later
+    always @(posedge clk) begin
+        reset_stage <= direct_reset_n;
+        core_reset_n <= reset_stage;
+    end
+
+    assign core_open = direct_reset_n & core_reset_n;
 
     task automatic fail(input string text);
         failed++;
@@ -128,6 +140,7 @@ module edge_tb;
     ddsu_pack u_pack (
         .clk               (clk),
         .core_reset_n      (core_reset_n),
+        .core_open         (core_open),
         .scan_en           (1'b0),
         .rnd_valid         (rnd_valid),
         .rnd_ready         (rnd_ready),
@@ -171,6 +184,7 @@ module edge_tb;
     ddsu_issue u_issue (
         .clk          (clk),
         .core_reset_n (core_reset_n),
+        .core_open    (core_open),
         .unit_enable  (unit_enable),
         .iss_valid    (iss_valid),
         .iss_ready    (iss_ready),
@@ -332,6 +346,9 @@ module edge_tb;
     always @(posedge clk) begin
         ready_streak <= res_ready ? ready_streak + 1 : 0;
         res_ready <= ready_random ? ($urandom_range(0, 2) == 0) : 1'b1;
+        if (!core_open && res_valid !== 1'b0) begin
+            fail("res_valid high while the port is closed");
+        end
         if (res_valid & res_ready) begin
             if (taken_index.size() == 0) begin
                 fail("pack gave a result that was never taken");
@@ -378,8 +395,8 @@ module edge_tb;
         ready = core_reset_n & unit_enable & ~(model_held[0] & model_held[1]);
         if (issue_run) begin
             issue_checked++;
-            if (iss_ready !== ready || slot_held !== model_held) begin
-                fail($sformatf("issue ready %b held %b, expected %b %b", iss_ready, slot_held, ready, model_held));
+            if (iss_ready !== (core_open & ready) || slot_held !== model_held) begin
+                fail($sformatf("issue ready %b held %b, expected %b %b", iss_ready, slot_held, core_open & ready, model_held));
             end
             if (issue_valid !== model_valid) begin
                 fail($sformatf("issue acc_valid %b, expected %b", issue_valid, model_valid));
@@ -409,18 +426,35 @@ module edge_tb;
 
     // reset edges: ports close at once, nothing survives
     task automatic reset_pulse(input int edges);
-        @(posedge clk);
-        #3;
-        core_reset_n = 1'b0;
+        int waited;
+
+        // wait for both ports open, so that closing them is seen
+        waited = 0;
+        do begin
+            @(posedge clk);
+            #3;
+            waited++;
+        end while (!(iss_ready && res_valid) && waited < 1000);
+        if (!(iss_ready && res_valid)) begin
+            fail("no cycle with both ports open before the reset");
+        end
+        direct_reset_n = 1'b0;
         #1;
-        if (iss_ready !== 1'b0 || res_valid !== 1'b0 || rnd_ready !== 1'b0) begin
-            fail($sformatf("ports open with reset asserted: iss_ready %b res_valid %b rnd_ready %b", iss_ready, res_valid, rnd_ready));
+        if (iss_ready !== 1'b0 || res_valid !== 1'b0) begin
+            fail($sformatf("ports open with reset asserted: iss_ready %b res_valid %b", iss_ready, res_valid));
+        end else begin
+            passed++;
+        end
+        @(negedge core_reset_n);
+        #1;
+        if (rnd_ready !== 1'b0) begin
+            fail("rnd_ready high with the clocked reset asserted");
         end else begin
             passed++;
         end
         repeat (edges) @(posedge clk);
-        #3;
-        core_reset_n = 1'b1;
+        direct_reset_n <= 1'b1;
+        @(posedge core_open);
     endtask
 
     task automatic drain(input int limit);
@@ -451,8 +485,8 @@ module edge_tb;
         $display("%0d vectors from %s", count, path);
 
         repeat (3) @(posedge clk);
-        #3;
-        core_reset_n = 1'b1;
+        direct_reset_n <= 1'b1;
+        @(posedge core_open);
 
         // every vector through unpack and pack, under random back-pressure
         unpack_run = 1'b1;

@@ -30,7 +30,11 @@ module ring_tb;
     reg        result_pending = 1'b0;
 
     wire        core_reset_n;
+    wire        core_open;
+    wire        ring_direct_reset_n;
     wire        ring_reset_n;
+    wire        ring_open;
+    wire [1:0]  table_reset_sync;
     wire        table_reset_n;
     wire        ring_out_valid;
     wire [7:0]  ring_out_data;
@@ -47,27 +51,36 @@ module ring_tb;
 
     // design under test, wired as in the top level
     ddsu_reset_sync u_core_reset (
-        .clk           (clk),
-        .async_reset_n (rst_n),
-        .reset_n       (core_reset_n)
+        .clk            (clk),
+        .async_reset_n  (rst_n),
+        .direct_reset_n (),
+        .reset_n        (core_reset_n),
+        .port_open      (core_open)
     );
 
     ddsu_reset_sync u_ring_reset (
-        .clk           (ring_clk),
-        .async_reset_n (ring_rst_n),
-        .reset_n       (ring_reset_n)
+        .clk            (ring_clk),
+        .async_reset_n  (ring_rst_n),
+        .direct_reset_n (ring_direct_reset_n),
+        .reset_n        (ring_reset_n),
+        .port_open      (ring_open)
     );
 
-    ddsu_sync u_table_reset (
+    ddsu_sync #(
+        .WIDTH (2)
+    ) u_table_reset (
         .clk      (clk),
         .reset_n  (1'b1),
-        .data_in  (ring_reset_n),
-        .data_out (table_reset_n)
+        .data_in  ({ring_reset_n, ring_direct_reset_n}),
+        .data_out (table_reset_sync)
     );
+
+    assign table_reset_n = &table_reset_sync;
 
     ddsu_ring u_ring (
         .ring_clk         (ring_clk),
         .ring_reset_n     (ring_reset_n),
+        .ring_open        (ring_open),
         .ring_in_valid    (ring_in_valid),
         .ring_in_data     (ring_in_data),
         .ring_out_valid   (ring_out_valid),
@@ -826,8 +839,8 @@ module ring_tb;
             ring_reset_pulse(start + offset, 2);
         join
         next = start + p.size() + 1;
-        if (next < release_edge + 2) begin
-            next = release_edge + 2;
+        if (next < release_edge + 4) begin
+            next = release_edge + 4;
         end
         at_edge(next - 1);
         check(unit_enable === 1'b0, $sformatf("tail of a cut write sets no enable (offset %0d)", offset));
@@ -857,7 +870,7 @@ module ring_tb;
             send(p, start);
             ring_reset_pulse(start + offset, 2);
         join
-        next = start + offset + 4;
+        next = start + offset + 6;
         mirror[220 + offset] = random_word();
         send(table_write_packet(1'b0, 0, 220 + offset, mirror[220 + offset]), next);
         transfer_last = next + 10;
@@ -903,27 +916,27 @@ module ring_tb;
         start = next_start();
         ring_reset_pulse(start, 3);
         release_edge = start + 3;
-        // first sample of ring_rst_n high at release_edge, idle in the next
-        // cycle, header in the second
-        send(control_packet(1'b0, 0, 8'h01), release_edge + 2);
+        // first sample of ring_rst_n high at release_edge, registers in reset
+        // through release_edge + 3, header in the cycle after that
+        send(control_packet(1'b0, 0, 8'h01), release_edge + 4);
         repeat (8) @(posedge clk);
-        check(unit_enable === 1'b1, "control write in the second cycle after release acts");
+        check(unit_enable === 1'b1, "control write sampled at edge 5 after release acts");
 
         start = next_start();
         ring_reset_pulse(start, 2);
         release_edge = start + 2;
-        at_edge(release_edge);
+        at_edge(release_edge + 2);
         read_answer(status_packet(1'b0, 0), TRANSFER_BOUND, flag, word);
         check(flag === 1'b1 && word[0] === 1'b0, "status after ring reset");
 
-        // a packet that starts in the first cycle after release is ignored
+        // a packet whose header comes at edge 4 after release is ignored
         start = next_start();
         ring_reset_pulse(start, 2);
         release_edge = start + 2;
-        send(control_packet(1'b0, 0, 8'h01), release_edge + 1);
+        send(control_packet(1'b0, 0, 8'h01), release_edge + 3);
         @(negedge ring_clk);
         #0.1;
-        check(out_log[release_edge + 1][8] === 1'b0 && out_log[release_edge + 2][8] === 1'b0, "packet under way at release not forwarded");
+        check(out_log[release_edge + 3][8] === 1'b0 && out_log[release_edge + 4][8] === 1'b0, "packet under way at release not forwarded");
         repeat (8) @(posedge clk);
         check(unit_enable === 1'b0, "packet under way at release ignored");
         set_enable(1'b1);
