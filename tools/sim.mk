@@ -15,8 +15,8 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 UNIT_DIR := $(CHECKS_DIR)/units
 UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-.PHONY: unit-tests unit-iter unit-edge unit-ring
-unit-tests: unit-iter unit-edge unit-ring
+.PHONY: unit-tests unit-iter unit-edge unit-ring unit-reset
+unit-tests: unit-iter unit-edge unit-ring unit-reset
 
 unit-iter:
 	mkdir -p $(UNIT_DIR)/iter
@@ -35,3 +35,9 @@ unit-ring:
 	mkdir -p $(UNIT_DIR)/ring
 	cd tests/units && $(UNIT_SIM) -F ring_kit.f --top ring_tb > $(CURDIR)/$(UNIT_DIR)/ring/sim.log 2>&1 || { tail -20 $(CURDIR)/$(UNIT_DIR)/ring/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/ring/sim.log
+
+unit-reset:
+	mkdir -p $(UNIT_DIR)/reset
+	$(UNIT_SIM) tests/units/reset_tb.sv $(wildcard rtl/*.v) tb/models/fakeram_256x64.v $(KIT_CELLS) \
+		--top reset_tb --seed 1 +seed_table=model/seed_table.hex > $(UNIT_DIR)/reset/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/reset/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/reset/sim.log
