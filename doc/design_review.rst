@@ -131,3 +131,11 @@ last column names the test or run that covers the case now.
        several phases with a table write waiting and seed reads running,
        the tables read back)
 
+A second review of the plan also asked whether a zero remainder is taken
+as an exact result although the final rounding can still drop digits (a
+quotient of 17 digits such as 2000000000000001 / 2.0, or 3E-398 / 2). The
+plan already takes inexact from the round digit and the sticky bit after
+the rounding position is known, and drops trailing zeros only from a
+result that is exact in that sense (doc/plan/edges.rst, Pack). Directed
+vectors for both examples and their families were added to ``test=exact``
+and pass.

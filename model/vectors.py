@@ -3,6 +3,7 @@ import argparse
 import os
 import random
 import sys
+from fractions import Fraction
 from math import isqrt
 
 import ddsu_model
@@ -325,6 +326,125 @@ def exact_vectors():
             word_b = dpd.finite(rng.randrange(2), divisor, rng.randint(-10, 10))
             for rm in range(5):
                 lines.append(line(word_a, word_b, 0, rm))
+    return lines + cut_exact_vectors()
+
+
+def quotient_operands(rng, coefficient, exponent, divisor, zeros, pad=0, low=-10, high=10):
+    # operands whose quotient is exactly coefficient x 10^exponent, the divisor written with that many trailing zeros
+    product = coefficient * divisor
+    shift = 0
+    while product % 10 == 0:
+        product //= 10
+        shift += 1
+    product *= 10 ** pad
+    shift -= pad
+    if digits_of(product) > 16 or digits_of(divisor) + zeros > 16:
+        return None
+    lowest = max(low, -398 - exponent - shift, -398 + zeros)
+    highest = min(high, 369 - exponent - shift, 369 + zeros)
+    if lowest > highest:
+        return None
+    exponent_b = rng.randint(lowest, highest)
+    return (product, exponent + exponent_b + shift), (divisor * 10 ** zeros, exponent_b - zeros)
+
+
+def signed_lines(rng, operands, coefficient, exponent, cut, plain=False):
+    (coefficient_a, exponent_a), (coefficient_b, exponent_b) = operands
+    quotient = Fraction(coefficient_a, coefficient_b) * Fraction(10) ** (exponent_a - exponent_b)
+    assert quotient == coefficient * Fraction(10) ** exponent
+    lines = []
+    for sign in range(2):
+        sign_a = 0 if plain else rng.randrange(2)
+        word_a = dpd.finite(sign_a, coefficient_a, exponent_a)
+        word_b = dpd.finite(sign_a ^ sign, coefficient_b, exponent_b)
+        for rm in range(8):
+            flags = ddsu_model.divide(word_a, word_b, rm)[1]
+            assert (flags & ddsu_model.INEXACT != 0) == cut
+            lines.append(line(word_a, word_b, 0, rm))
+    return lines
+
+
+def cut_quotient(rng, coefficient, exponent, divisors, zeros=(1, 4), pad=0, low=-10, high=10):
+    for n in range(200):
+        divisor = rng.choice(divisors)
+        operands = quotient_operands(rng, coefficient, exponent, divisor, rng.randint(*zeros), pad, low, high)
+        if operands is not None:
+            return operands
+    return None
+
+
+def cut_exact_vectors():
+    # quotients with a zero remainder whose rounding still drops digits, which must be inexact and keep
+    # the rounded exponent. Square roots need no such case, because an exact root s x 10^k with s not a
+    # multiple of 10 has s^2 within the 16-digit coefficient, and s has at most 8 digits.
+    rng = random.Random(3103)
+    lines = []
+
+    # 2000000000000001 / 2.0 and 3E-398 / 2
+    lines += signed_lines(rng, ((2000000000000001, 0), (20, -1)), 10000000000000005, -1, True, True)
+    lines += signed_lines(rng, ((3, -398), (2, 0)), 15, -399, True, True)
+
+    # 17 digits, zeros before the last. An exact quotient of 17 digits ends in 2, 4, 5, 6 or 8, because
+    # a dividend of 16 digits must take a factor 2 or 5 out of it.
+    for digit in (2, 4, 5, 6, 8):
+        divisors = (2, 4, 6, 8, 16, 12) if digit == 5 else (5, 15, 25, 125, 35)
+        found = 0
+        while found < 2:
+            zeros = rng.randint(1, 15)
+            lead = rng.randrange(10 ** (15 - zeros), 10 ** (16 - zeros))
+            coefficient = lead * 10 ** (zeros + 1) + digit
+            exponent = rng.randint(-20, 20)
+            operands = cut_quotient(rng, coefficient, exponent, divisors)
+            if operands is None:
+                continue
+            # the preferred exponent lies above the rounded one, so a unit that took it as exact would drop zeros
+            assert operands[0][1] - operands[1][1] > exponent + 1
+            lines += signed_lines(rng, operands, coefficient, exponent, True)
+            found += 1
+
+    # X999999999999999.d, carried into the leading digit. No exact quotient is 9999999999999999.d.
+    for lead in range(1, 10):
+        for digit in range(1, 10):
+            coefficient = (lead + 1) * 10 ** 16 - 10 + digit
+            exponent = rng.randint(-20, 20)
+            operands = cut_quotient(rng, coefficient, exponent, (2, 4, 8, 16, 5, 25, 125, 625, 3125))
+            if operands is not None:
+                lines += signed_lines(rng, operands, coefficient, exponent, True)
+
+    # subnormal results cut at exponent -398, round digit 1 to 9 with and without lower digits
+    for digit in range(1, 10):
+        for lower in (0, rng.randrange(1, 1000)):
+            below = 1 + digits_of(lower) if lower else rng.randint(1, 3)
+            kept = rng.randint(0, 15 - below)
+            high = random_coefficient(rng, kept) if kept else 0
+            if digit in (5, 9) and not lower:
+                high = 10 ** kept - 1
+            coefficient = (high * 10 + digit) * 10 ** (below - 1) + lower
+            exponent = -398 - below
+            operands = cut_quotient(rng, coefficient, exponent, (1, 2, 3, 7, 8, 25, 64), (0, 2))
+            lines += signed_lines(rng, operands, coefficient, exponent, True)
+    for coefficient, exponent in ((125, -400), (5, -399), (75, -400), (625, -401), (12345678, -403), (99999995, -399),
+                                  (3, -400)):
+        operands = cut_quotient(rng, coefficient, exponent, (2, 4, 8, 16, 5, 25), (0, 2))
+        lines += signed_lines(rng, operands, coefficient, exponent, True)
+
+    # exact on the subnormal grid, no flags
+    for coefficient, exponent, pad in ((15, -398, 0), (2, -398, 0), (12300, -398, 0), (123456789012, -398, 0),
+                                       (1, -398, 0), (1, -398, 3), (1, -397, 2), (10, -398, 0)):
+        operands = cut_quotient(rng, coefficient, exponent, (1, 2, 3, 4, 8, 9, 25), (0, 2), pad)
+        lines += signed_lines(rng, operands, coefficient, exponent, False)
+
+    # exact quotients at the exponent limits
+    for operands, coefficient, exponent in ((((4, 369), (2, -15)), 2, 384),
+                                            (((123, 369), (1, -11)), 123, 380),
+                                            (((246, 369), (20, -12)), 123, 380),
+                                            (((1000000000000000, -398), (1, 0)), 1, -383),
+                                            (((100000000000, -398), (1, 3)), 1, -390),
+                                            (((11000000000, -398), (2, 2)), 55, -392)):
+        lines += signed_lines(rng, operands, coefficient, exponent, False)
+    for coefficient in (10000000000000005, 39999999999999995):
+        operands = cut_quotient(rng, coefficient, 368, (2, 4, 8), (1, 3), 0, -20, 20)
+        lines += signed_lines(rng, operands, coefficient, 368, True)
     return lines
 
 

@@ -159,12 +159,14 @@ The first line of each file is a comment naming the generator.
        non-canonical declets), and the square root of each in all eight
        ``iss_rm`` values
    * - ``exact.hex``
-     - 1,997
+     - 3,101
      - exact quotients: ``x/x`` with a divisor in every one of the 900 seed
        intervals, ``b*m/b`` for m from 1 to 9, 6/3, 1/8,
        3.236360995016268/1.078786998338756, powers of two, exact quotients
        of many digits, and quotients that are exact ties at digit 17 or
-       lie just above or below a ...5 boundary there, in all five modes
+       lie just above or below a ...5 boundary there, in all five modes;
+       then zero-remainder quotients that the final rounding still cuts,
+       in all eight ``iss_rm`` values and both signs (see below)
    * - ``range.hex``
      - 756
      - overflow in every mode and sign, the largest finite results,
@@ -185,6 +187,19 @@ prime to 10 the 17-digit boundary ``t = 10k + 5`` is chosen so that
 ``t d`` is within 25 of a multiple of 10^16, and the dividend is that
 multiple divided by 10^16. The quotient then lies less than 1E-13 of a
 unit of digit 17 from the boundary.
+
+A zero remainder does not make a result exact when the rounding drops a
+nonzero digit, so the last part of ``exact.hex`` holds such quotients:
+2000000000000001 / 2.0 and 3E-398 / 2, quotients of exactly 17 digits
+whose preferred exponent would otherwise let a trailing zero be dropped,
+17-digit quotients whose rounding carries into the leading digit, tiny
+results cut at exponent -398 with every round digit, exact results on the
+subnormal grid (no flags), and results at both exponent limits. The
+generator checks with exact fractions that each quotient is exact. A
+divide of 16-digit operands can give only 2, 4, 5, 6 or 8 as the 17th
+digit of an exact quotient, and no such quotient carries out of 16 nines.
+An exact square root has at most 8 significant digits, so no exact root is
+cut by rounding.
 
 Commands
 ~~~~~~~~
