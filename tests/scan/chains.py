@@ -97,7 +97,11 @@ def is_scan(base):
 
 
 def is_buffer(base):
-    return base.startswith(("BUF", "HB", "INV"))
+    return base.startswith(("BUF", "HB", "INV", "CKINV"))
+
+
+def is_inverter(base):
+    return base.startswith(("INV", "CKINV"))
 
 
 def step_back(net):
@@ -109,7 +113,7 @@ def step_back(net):
     if is_scan(base) and "SI" in pins:
         return instance, pins["SI"], 1 if pin == "QN" else 0
     if is_buffer(base) and "A" in pins:
-        return instance, pins["A"], 1 if base.startswith("INV") else 0
+        return instance, pins["A"], 1 if is_inverter(base) else 0
     return None
 
 
@@ -122,7 +126,7 @@ def scan_loads(net, depth=0):
             found.append((instance, 0))
         elif is_buffer(base) and pin == "A" and depth < 8:
             out = next((n for p, n in pins.items() if p != "A"), None)
-            flip = 1 if base.startswith("INV") else 0
+            flip = 1 if is_inverter(base) else 0
             found += [(i, p ^ flip) for i, p in scan_loads(out, depth + 1)] if out else []
     return found
 
