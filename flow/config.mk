@@ -33,6 +33,8 @@ export FLOOR_UTILIZATION = 54
 export FLOOR_ASPECT = 1.5
 export FLOOR_MARGIN = 1.08
 export FLOOR_PORT_BAND = 0.22
+# core frozen with the RTL at commit 2d18a4c, so the macro keeps its footprint
+export FLOOR_CORE_SIZE = 136.080 90.450
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_HALO = 2.16
 export MACRO_CHANNEL = 10.8

@@ -44,6 +44,11 @@ for {set rows [expr {$ideal - 20}]} {$rows <= $ideal + 20} {incr rows} {
 }
 lassign $best error width height
 
+# after RTL freeze the outline stays as it was frozen, and the utilization follows the netlist
+if {[info exists ::env(FLOOR_CORE_SIZE)] && $::env(FLOOR_CORE_SIZE) ne ""} {
+    lassign $::env(FLOOR_CORE_SIZE) width height
+}
+
 set ::env(CORE_AREA) [lmap value [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] { format %.3f $value }]
 set ::env(DIE_AREA) [lmap value [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]] { format %.3f $value }]
 
