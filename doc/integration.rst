@@ -223,7 +223,8 @@ be repeated.
 Scan
 ----
 
-Every register except the four reset synchronizer flops is a scan flop.
+Every register except the four asynchronous flops of the reset
+synchronizers is a scan flop.
 The flops are stitched by place into eight ``clk`` chains and one
 ``ring_clk`` chain, so no chain crosses a clock. The tester holds both
 reset pins high and ``scan_en`` high while shifting at 100 MHz. The clock
@@ -237,15 +238,15 @@ has only an inverted output, so the data inverts at every stage.
    * - chain
      - clock
      - flops
-   * - ``scan_in[0]`` to ``scan_out[0]``, ``scan_in[4]`` to ``scan_out[4]``
-     - ``clk``
-     - 521 each
-   * - ``scan_in[i]`` to ``scan_out[i]``, i = 1 to 3 and 5 to 7
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 2 and 4 to 6
      - ``clk``
      - 522 each
+   * - ``scan_in[3]`` to ``scan_out[3]``, ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk``
+     - 523 each
    * - ``ring_scan_in`` to ``ring_scan_out``
      - ``ring_clk``
-     - 232
+     - 234
 
 ``make check-scan-sim`` simulates a shift through every chain of the
 routed netlist.

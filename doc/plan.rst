@@ -5,7 +5,7 @@ Trenton-DDSU is the decimal64 divide and square-root unit of a server core.
 It is one flat ASAP7 hard macro, ``ddsu``, closed at 900 MHz (1.111 ns) at
 the SS corner (0.63 V, 100 C), with four ``fakeram_256x64`` SRAMs that
 hold the seed tables. The cell count was planned at about 50,000, and
-synthesis gives 24,868 standard cells at ``DIGITS_PER_PASS = 6``. That
+synthesis gives 25,092 standard cells at ``DIGITS_PER_PASS = 6``. That
 value of the size parameter was chosen after trial synthesis
 (``runs/r01-size.rst``) as the one nearest the planned cell count at which
 a lone divide and the loaded interval still meet 56 and 28 cycles. Each of the processor's

@@ -2,18 +2,18 @@ name,figure,value
 ddsu,bench_divide_interval_cycles,18.45
 ddsu,bench_divide_latency_cycles,39
 ddsu,bench_sqrt_latency_cycles,54
-ddsu,bench_workload_end_ns,56883.4
-ddsu,bench_workload_start_ns,54280.4
-ddsu,cell_area_um2,4153.14
+ddsu,bench_workload_end_ns,57026.8
+ddsu,bench_workload_start_ns,54423.7
+ddsu,cell_area_um2,4204.27
 ddsu,core_area_um2,12308.4
 ddsu,die_area_um2,12802.4
-ddsu,excepted_endpoints,856
+ddsu,excepted_endpoints,860
 ddsu,exceptions,22
-ddsu,hold_slack_ns,0.016135
+ddsu,hold_slack_ns,0.017088
 ddsu,max_delays_ns,1.111
 ddsu,period_ns,1.111
-ddsu,power_mw,22.7769
-ddsu,setup_slack_ns,0.031268
-ddsu,synth_cells,24868
-ddsu,timed_endpoints,18374
-ddsu,wire_length_um,199342
+ddsu,power_mw,22.9105
+ddsu,setup_slack_ns,0.028747
+ddsu,synth_cells,25092
+ddsu,timed_endpoints,18398
+ddsu,wire_length_um,198452

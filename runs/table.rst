@@ -81,3 +81,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r06-clean-rebuild.rst
+   * - 07
+     - 98acbfb
+     - GDS, ECO, full sign-off: PASS
+     - +28.7
+     - 0
+     - +17.1
+     - 0 short of tracks; 306 edges over the adjusted capacity
+     - 0, 0
+     - 12,802
+     - r07-reset-fix.rst

@@ -31,7 +31,7 @@ Clock gates
 Banks that hold their value for many cycles are clocked through
 ``ddsu_clock_gate``, which opens on its enable and is forced open while
 ``scan_en`` is high. There are 20 gates. Flop counts are those of the
-synthesized netlist at ``k = 6``, which has 4,410 registers, 2,394 of them
+synthesized netlist at ``k = 6``, which has 4,416 registers, 2,394 of them
 behind a gate.
 
 .. list-table::

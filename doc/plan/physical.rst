@@ -42,30 +42,30 @@ margin of 1.08 um (four rows) around the core.
      - value
      - unit
    * - standard cells as synthesized
-     - 3,515.8
+     - 3,531.1
      - um2
-   * - scan swap, 4,406 flops to ``SDFH``
-     - 321.2
+   * - scan swap, 4,412 flops to ``SDFH``
+     - 321.6
      - um2
    * - four ``fakeram_256x64``
      - 2,809.0
      - um2
-   * - core at 54%
-     - 12,307.3
-     - um2
-   * - core
+   * - core, frozen
      - 136.080 x 90.450 (1.504:1)
      - um
    * - die
      - 138.240 x 92.610 (1.493:1)
      - um
    * - utilization at start
-     - 54.00
+     - 54.12
      - %
 
-The netlist has 24,868 standard cells, half the early estimate of 50,000,
+The netlist has 25,092 standard cells, half the early estimate of 50,000,
 so the core is smaller than the 148 x 99 um first drawn. The outline
-follows the netlist until RTL freeze and is fixed there.
+followed the netlist until RTL freeze at commit 2d18a4c and is fixed
+there by ``FLOOR_CORE_SIZE`` in ``flow/config.mk``. The reset fix of
+design review R8 added six flops after the freeze, and the starting
+utilization rose from 54.01% to 54.12%.
 
 Macros
 ~~~~~~
@@ -398,18 +398,20 @@ data inverts at every stage of a chain.
    * - chain
      - clock
      - flops
-   * - ``scan_in[0]``, ``scan_in[4]``
-     - ``clk``
-     - 521 each
-   * - ``scan_in[1]`` to ``scan_in[3]``, ``scan_in[5]`` to ``scan_in[7]``
+   * - ``scan_in[0]`` to ``scan_in[2]``, ``scan_in[4]`` to ``scan_in[6]``
      - ``clk``
      - 522 each
+   * - ``scan_in[3]``, ``scan_in[7]``
+     - ``clk``
+     - 523 each
    * - ``ring_scan_in``
      - ``ring_clk``
-     - 232
+     - 234
 
-The nine chains hold 4,406 flops. The four reset synchronizer flops are
-the only ones of the 4,410 registers left off them.
+The nine chains hold 4,412 flops. The four ``DFFASRHQNx1`` flops of the
+reset synchronizers are the only ones of the 4,416 registers left off
+them. The two clocked flops behind each synchronizer are ordinary scan
+flops.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
