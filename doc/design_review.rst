@@ -75,10 +75,10 @@ last column names the test or run that covers the case now.
      - medium
      - Each reset synchronizer asserts asynchronously and its output
        gates ``iss_ready``, ``res_valid`` and ``ring_out_valid``. The
-       enable is on the ring's reset. doc/interface.rst gives edge 3 as
-       the first acceptance after ``rst_n`` rises.
+       enable is on the ring's reset. doc/interface.rst gives the first
+       acceptance edge after ``rst_n`` rises (edge 3, edge 5 since R8).
      - bench run ``test=core_reset`` (``iss_valid`` held through reset,
-       acceptance checked at edge 3); four-state simulation after reset
+       acceptance checked at edge 5); four-state simulation after reset
        (``tests/fourstate/fourstate_tb.sv``, ``make check-fourstate-sim``)
    * - R6
      - A slot held until its result was taken gives an interval of at

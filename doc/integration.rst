@@ -185,8 +185,10 @@ The path from each pin is bounded to one core period.
 Resets and boot
 ---------------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, each
-asserted asynchronously and released on its own clock. They are
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+closes its ports at once. Its registers take the reset at the third or
+fourth clock edge after the pin falls and leave it after the fourth edge
+at which the pin is high. They are
 independent, and doc/interface.rst, Resets, states what each does alone.
 After power-up the unit accepts no operation until its seed table is
 loaded and its enable is set over the ring.
@@ -201,8 +203,10 @@ loaded and its enable is set over the ring.
      - Start both clocks with ``rst_n`` and ``ring_rst_n`` low, then
        release them in either order.
    * - 2
-     - Send one broadcast table write (opcode 1) for each address 0 to
-       899 with the word of ``model/seed_table.hex``. All eight units take
+     - From the cycle after the fourth ``ring_clk`` edge at which
+       ``ring_rst_n`` is high, with ``ring_in_valid`` low in the cycle
+       before, send one broadcast table write (opcode 1) for each address
+       0 to 899 with the word of ``model/seed_table.hex``. All eight units take
        each broadcast. Writes sent with one idle cycle between them (12
        ``ring_clk`` cycles apart) never overrun, so the load takes
        900 x 12 ring cycles, 54 us at 5 ns.
@@ -216,7 +220,8 @@ loaded and its enable is set over the ring.
        node stores it.
 
 A later core reset keeps the table and the enable, and the first
-operation can be accepted at the third ``clk`` edge after ``rst_n`` rises.
+operation can be accepted at the fifth ``clk`` edge at which ``rst_n`` is
+high.
 A later ring reset keeps the table but clears the enable, so step 4 must
 be repeated.
 
