@@ -126,7 +126,9 @@ last column names the test or run that covers the case now.
        packet after ``ring_rst_n`` rises to the cycle after edge 4.
      - ``tests/units/reset_tb.sv`` (``make unit-reset``: the registers'
        resets change only at their clock's edges under pins that fall
-       and rise at random phases; fails on the design before the fix);
+       and rise at random phases, with late resolution of the first
+       clocked flop emulated; its first version failed on the design
+       before the fix);
        bench runs ``test=core_reset`` and ``test=ring_reset`` (resets at
        several phases with a table write waiting and seed reads running,
        the tables read back)

@@ -292,12 +292,43 @@ seen was 7 ring cycles. It runs in the simulator from the kit's cell models
 and in Verilator, which needs ``tests/units/ring_cells.v`` in place of the
 kit's model of the reset synchronizer's flop.
 
-``tests/units/reset_tb.sv`` (``make unit-reset``) runs the whole RTL top
-with both reset pins pulsed at random phases for 60 us, many pulses
-shorter than a clock period. It requires ``u_core_reset.reset_n`` and
-``table_reset_n`` to change only at a ``clk`` edge and
-``u_ring_reset.reset_n`` only at a ``ring_clk`` edge, and ``iss_ready``,
-``res_valid`` and ``ring_out_valid`` to be low in the time step after a
-pin falls and at every edge while the registers behind them are in
-reset. It fails on the design before the clocked reset was added, where
-the registers' reset fell between edges.
+``tests/units/reset_tb.sv`` (``make unit-reset``) runs the whole RTL top,
+first for 60 us with both reset pins pulsed at random phases under traffic,
+many pulses shorter than a clock period, and then in directed table writes.
+It requires ``u_core_reset.reset_n`` and ``table_reset_n`` to change only at
+a ``clk`` edge and ``u_ring_reset.reset_n`` only at a ``ring_clk`` edge.
+``iss_ready``, ``res_valid`` and ``ring_out_valid`` must be low from the
+time step after a pin falls until the registers behind them leave reset.
+
+The simulator never resolves a flop late, so the testbench emulates it.
+When the input of a first clocked flop (``clocked_stage0`` of a
+``ddsu_reset_sync``, or a bit of ``u_table_reset.stage0``) changes within
+30 ps before an edge of its clock, the testbench deposits the flop's old
+value 1 ps after that edge in about half of the cases. Some of the random
+falls are aimed into that window. A fall from an idle synchronizer must be
+taken by the registers at exactly the third edge, or the fourth after a late
+resolution, and the run fails unless each of the three resets shows both.
+After a rise the registers must be in reset at edge 4 and out of it at
+edge 5, where ``iss_ready`` must equal the enable, and ``table_reset_n``
+must rise two ``clk`` edges after the ring registers leave reset, or three
+after a late resolution. After a ring reset, ``iss_ready`` and
+``unit_enable`` must be low four ``clk`` cycles after the fall and stay low
+until a control write sets the enable.
+
+In the directed part two seed reads fill the cycles in which a table write
+reaches ``ddsu_seed``. ``rst_n`` falls at 60 phases 37 ps apart while the
+write waits, and at 60 more that make the core registers take the reset
+while it waits. Each time the wait (``lookup_valid`` and ``table_waiting``
+high) is asserted from the hierarchy, and the word must then be in the SRAM
+model, with the rest of the table and the enable unchanged. ``ring_rst_n``
+falls at 487 phases 37 ps apart, from 10 ns before the edge that samples a
+table write's last byte to 8 ns after it, and the SRAM model must then hold
+either the new word or the old one, with the rest of the table unchanged.
+Both outcomes occur. The run takes about 8 s. It fails on copies of the RTL
+that feed the registers from ``clocked_stage0``, take the table reset from
+either bit alone, gate the ports with the direct output alone, make a ring
+access in a seed read's cycle, delay ``table_request`` by a cycle, clear
+``table_pending`` or the enable with the core reset, or mask the SRAM write
+data with the table reset, and it fails when the emulation is turned off. Its
+first version, without the emulation and the directed part, failed on the
+design of commit a67260f, where the registers' reset fell between edges.
