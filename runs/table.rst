@@ -91,3 +91,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r07-reset-fix.rst
+   * - 08
+     - 8848484
+     - make signoff, clean checkout: PASS
+     - +28.7
+     - 0
+     - +17.1
+     - as run 07
+     - 0, 0
+     - 12,802
+     - r08-clean-rebuild.rst
