@@ -93,6 +93,24 @@ adds the sum and carry vectors with a prefix carry network. It adds 50
 units of 1e-18 (half a unit of digit 17) in the last step, so that ``q`` is
 N3 rounded to 17 digits.
 
+``tests/units/mul_tb.sv`` (``make unit-mul``) drives one ``ddsu_mul`` with
+the load and select timing of the iteration unit, but with freely chosen
+digits: random digits, all nines, a top multiplicand digit of 9 with a
+multiplier of 1.9 or more, operands near 1 and seeds, back to back and with
+idle cycles between multiplies. After every pass the dropped digits and the
+accumulator are compared with a model of the column sums and the loop.
+After every multiply their value is compared with the exact product modulo
+10^(20 + k P), and the dropped part is held below ``c_k`` units. The bench
+finds the largest total of each column by dynamic programming over the
+multiplicand digits, and fails unless every column reached it and set every
+bit up to its top bit. At ``k = 6`` the largest total is 117 in columns 6
+to 19 and 16 in column 25, which needs digit 19 of the multiplicand at 9, a
+top multiplier digit of 9 in the last pass and the integer bit. The bench
+passes at ``k`` = 2 to 6 in the simulator (9,160 multiplies in about two
+seconds at ``k = 6``) and at ``k = 6`` in Verilator. With bit 4 of the
+column 25 total forced to 0 where its units digit is formed, it fails on
+the 640 multiplies that reach 16 there.
+
 Seed table
 ~~~~~~~~~~
 
