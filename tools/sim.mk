@@ -15,14 +15,20 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 UNIT_DIR := $(CHECKS_DIR)/units
 UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-.PHONY: unit-tests unit-iter unit-edge unit-ring unit-reset
-unit-tests: unit-iter unit-edge unit-ring unit-reset
+.PHONY: unit-tests unit-iter unit-mul unit-edge unit-ring unit-reset
+unit-tests: unit-iter unit-mul unit-edge unit-ring unit-reset
 
 unit-iter:
 	mkdir -p $(UNIT_DIR)/iter
 	$(UNIT_SIM) tests/units/iter_tb.sv rtl/ddsu_iter.v rtl/ddsu_mul.v rtl/ddsu_rem.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
 		--top iter_tb -G K=$(DIGITS_PER_PASS) +stall=40 > $(UNIT_DIR)/iter/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/iter/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/iter/sim.log
+
+unit-mul:
+	mkdir -p $(UNIT_DIR)/mul
+	$(UNIT_SIM) tests/units/mul_tb.sv rtl/ddsu_mul.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
+		--top mul_tb -G K=$(DIGITS_PER_PASS) > $(UNIT_DIR)/mul/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/mul/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/mul/sim.log
 
 unit-edge:
 	mkdir -p $(UNIT_DIR)/edge
