@@ -474,15 +474,23 @@ module ddsu_tb;
 
   // operations offered accept_offset clk edges after the tenth byte of a table write, so that their seed
   // reads meet the write, and rst_n low from fall_offset edges after that
-  task automatic core_reset_in_lookups(int accept_offset, int fall_offset, int first, int operations,
-                                       realtime phase, realtime width);
+  task automatic wait_tenth_byte();
     do
       @(byte_sampled);
     while (sent_bytes != 10);
+  endtask
+
+  task automatic offer_for_lookups(int accept_offset, int first, int operations);
     repeat (accept_offset) @(posedge clk);
     #0.1;
     for (int i = 0; i < operations; i++)
       issue_queue.push_back(first + i);
+  endtask
+
+  task automatic core_reset_in_lookups(int accept_offset, int fall_offset, int first, int operations,
+                                       realtime phase, realtime width);
+    wait_tenth_byte();
+    offer_for_lookups(accept_offset, first, operations);
     repeat (fall_offset) @(posedge clk);
     #(phase);
     core_falls_ready += int'(iss_ready);
@@ -671,16 +679,9 @@ module ddsu_tb;
   // from fall_offset edges of clk after that byte, or of ring_clk after the last byte of the write
   task automatic ring_reset_in_lookups(int accept_offset, int first, int operations, bit on_ring_clk,
                                        int fall_offset, realtime phase, realtime width);
-    do
-      @(byte_sampled);
-    while (sent_bytes != 10);
+    wait_tenth_byte();
     fork
-      begin
-        repeat (accept_offset) @(posedge clk);
-        #0.1;
-        for (int i = 0; i < operations; i++)
-          issue_queue.push_back(first + i);
-      end
+      offer_for_lookups(accept_offset, first, operations);
       begin
         if (on_ring_clk)
           repeat (1 + fall_offset) @(posedge ring_clk);
