@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                     # twice the 50,000-cell estimate
+cells = 56000                      # twice the 28,000 cells that trial synthesis gave at six digits a pass
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,9 @@ max = 56
 [[goal]]
 figure = "bench_divide_interval_cycles"
 max = 28
+
+# outline frozen with the RTL: a 138.240 x 92.610 um die
+[[goal]]
+figure = "die_area_um2"
+min = 12802
+max = 12803
