@@ -4,11 +4,13 @@ Trenton-DDSU plan
 Trenton-DDSU is the decimal64 divide and square-root unit of a server core.
 It is one flat ASAP7 hard macro, ``ddsu``, closed at 900 MHz (1.111 ns) at
 the SS corner (0.63 V, 100 C), with four ``fakeram_256x64`` SRAMs that
-hold the seed tables. The cell count was planned at about 50,000, and
-synthesis gives 25,092 standard cells at ``DIGITS_PER_PASS = 6``. That
-value of the size parameter was chosen after trial synthesis
-(``runs/r01-size.rst``) as the one nearest the planned cell count at which
-a lone divide and the loaded interval still meet 56 and 28 cycles. Each of the processor's
+hold the seed tables. The planned size is 28,000 cells. Trial synthesis
+(``runs/r01-size.rst``) gave 28,310 cells before clock gating at
+``DIGITS_PER_PASS = 6``, the value chosen there because it comes nearest
+the first estimate of 50,000 cells while a lone divide and the loaded
+interval still meet 56 and 28 cycles. That estimate had taken the decimal
+multipliers to be about twice the size that they map to. With clock gating
+and the reset fix, synthesis gives 25,092 standard cells. Each of the processor's
 eight cores has one instance. Division uses Goldschmidt iteration from a
 5-digit seed, and square root the same datapath with a reciprocal square
 root seed. doc/interface.rst specifies the ports. This page specifies the

@@ -60,8 +60,9 @@ margin of 1.08 um (four rows) around the core.
      - 54.12
      - %
 
-The netlist has 25,092 standard cells, half the early estimate of 50,000,
-so the core is smaller than the 148 x 99 um first drawn. The outline
+The netlist has 25,092 standard cells, under the planned 28,000 and half
+the first estimate of 50,000, so the core is smaller than the 148 x 99 um
+first drawn. The outline
 followed the netlist until RTL freeze at commit 2d18a4c and is fixed
 there by ``FLOOR_CORE_SIZE`` in ``flow/config.mk``. The reset fix of
 design review R8 added six flops after the freeze, and the starting
