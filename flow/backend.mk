@@ -22,7 +22,7 @@ ECO_RESULTS := $(FLOW_BUILD)/results/asap7/ddsu/eco
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
 
-CTS_KEY := $(call key,$(PLACE_KEY) $(BACKEND_SETTINGS),flow/cts.tcl)
+CTS_KEY := $(call key,$(PLACE_KEY) $(BACKEND_SETTINGS),flow/cts.tcl flow/spares.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl)
 FINAL_KEY := $(call key,$(ROUTE_KEY) final,/dev/null)
 ECO_KEY := $(call key,$(FINAL_KEY) $(ECO_SPEF) $(ECO_TOOL_ARGS),flow/eco.tcl $(filter-out slow fast,$(ECO_SPEF)))

@@ -56,6 +56,9 @@ export SCAN_CORE_CHAINS = 8
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
+# spare cells, added before the clock tree
+export SPARE_CELLS_TCL = $(FLOW_DIR)/spares.tcl
+
 # clock tree: LVT buffers; its hooks are set with the later stages
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_BUF_CELL = BUFx8_ASAP7_75t_L

@@ -10,6 +10,9 @@ if {![info exists ::clock_tree_prepared]} {
   # the flow's CTS_ARGS replaces its own options, buffer list included
   set_cts_config -buf_list $::env(CTS_BUF_LIST)
 
+  # spare cells go in before the tree, on the detailed placement
+  source $::env(SPARE_CELLS_TCL)
+
   # The SRAM clock pins stay on the net, so that the builder balances them
   # with the registers; hung on a leaf after the tree they came 23 to 41 ps
   # late.

@@ -173,11 +173,20 @@ for index, (port_in, port_out) in enumerate(CHAINS):
     print(f"{index:5d} {port_in:>14} {port_out:>14} {length:7d} {inversions % 2:6d}" + ("" if complete else "  broken"))
     plusargs += [f"+chain_length{index}={length}", f"+chain_invert{index}={inversions % 2}"]
 
-missing = scan_cells - on_chain
+# spare flops stay off the chains, with clock and scan input on a tie cell
+def tied(net):
+    return net in drivers and cells[drivers[net][0]][0].startswith("TIELO")
+
+
+spares = {i for i in scan_cells - on_chain
+          if i.startswith("spare_") and all(tied(cells[i][1].get(pin)) for pin in ("CLK", "SI", "SE"))}
+if spares:
+    print(f"spare scan flops off the chains, tied low: {len(spares)}")
+missing = scan_cells - on_chain - spares
 if missing:
     problems += 1
     print(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}", file=sys.stderr)
-print(f"scan flops {len(scan_cells)}, on chains {len(on_chain)}")
+print(f"scan flops {len(scan_cells)}, on chains {len(on_chain)}, spares {len(spares)}")
 if args.plusargs:
     with open(args.plusargs, "w") as handle:
         handle.write("\n".join(plusargs) + "\n")
