@@ -16,7 +16,9 @@ add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offs
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid block -layer M8 -width 1.12 -spacing 1.04 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16
+# M9 runs out to the north and south edges of the die, where the parent's own
+# M9 meets it; the block is fed only there.
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16 -extend_to_boundary
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}

@@ -98,6 +98,29 @@ name = "ring_scan_out"
 output_ns = [0.0, 2.25]
 
 # power and drop are taken over the back-to-back divides of the workload run, not its idle boot
+# The block is fed only where its M9 straps meet the north and south die
+# edges, as the parent's own M9 joins them there. The points below were
+# written by scripts/edge_sources.py from the routed DEF, 0.1 um inside the die.
 [power]
+sources.VDD = [
+    ["M9", 7.560, 0.100], ["M9", 7.560, 92.510], ["M9", 16.200, 0.100], ["M9", 16.200, 92.510],
+    ["M9", 24.840, 0.100], ["M9", 24.840, 92.510], ["M9", 33.480, 0.100], ["M9", 33.480, 92.510],
+    ["M9", 42.120, 0.100], ["M9", 42.120, 92.510], ["M9", 50.760, 0.100], ["M9", 50.760, 92.510],
+    ["M9", 59.400, 0.100], ["M9", 59.400, 92.510], ["M9", 68.040, 0.100], ["M9", 68.040, 92.510],
+    ["M9", 76.680, 0.100], ["M9", 76.680, 92.510], ["M9", 85.320, 0.100], ["M9", 85.320, 92.510],
+    ["M9", 93.960, 0.100], ["M9", 93.960, 92.510], ["M9", 102.600, 0.100], ["M9", 102.600, 92.510],
+    ["M9", 111.240, 0.100], ["M9", 111.240, 92.510], ["M9", 119.880, 0.100], ["M9", 119.880, 92.510],
+    ["M9", 128.520, 0.100], ["M9", 128.520, 92.510], ["M9", 137.160, 0.100], ["M9", 137.160, 92.510],
+]
+sources.VSS = [
+    ["M9", 3.240, 0.100], ["M9", 3.240, 92.510], ["M9", 11.880, 0.100], ["M9", 11.880, 92.510],
+    ["M9", 20.520, 0.100], ["M9", 20.520, 92.510], ["M9", 29.160, 0.100], ["M9", 29.160, 92.510],
+    ["M9", 37.800, 0.100], ["M9", 37.800, 92.510], ["M9", 46.440, 0.100], ["M9", 46.440, 92.510],
+    ["M9", 55.080, 0.100], ["M9", 55.080, 92.510], ["M9", 63.720, 0.100], ["M9", 63.720, 92.510],
+    ["M9", 72.360, 0.100], ["M9", 72.360, 92.510], ["M9", 81.000, 0.100], ["M9", 81.000, 92.510],
+    ["M9", 89.640, 0.100], ["M9", 89.640, 92.510], ["M9", 98.280, 0.100], ["M9", 98.280, 92.510],
+    ["M9", 106.920, 0.100], ["M9", 106.920, 92.510], ["M9", 115.560, 0.100], ["M9", 115.560, 92.510],
+    ["M9", 124.200, 0.100], ["M9", 124.200, 92.510], ["M9", 132.840, 0.100], ["M9", 132.840, 92.510],
+]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
