@@ -105,3 +105,4 @@ ci:
 include flow/backend.mk
 include tools/equiv.mk
 include tools/sim.mk
+include flow/handoff.mk

@@ -93,12 +93,14 @@ $(VIEWS_STAMP): | $(ECO_STAMP)
 
 # sign-off: the command once, then the project's own checks; every check runs
 # and any failure fails the target
+# SIGNOFF_ARGS passes --record or --release to the command
 OWN_CHECKS := clock-report slvt-share outline slice scan-sim fourstate-sim
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
+SIGNOFF_ARGS ?=
 
 signoff: $(VIEWS_STAMP)
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/ddsu.toml || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run signoff/ddsu.toml $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix check-,$(OWN_CHECKS)) || echo "own checks" >> $(SIGNOFF_FAILED)
 	if [ -f $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi
 
