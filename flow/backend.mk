@@ -131,6 +131,22 @@ check-slice: | $(ECO_STAMP)
 	$(call slice_report,$(ECO_RESULTS)/6_final.odb,$(ECO_REPORTS))
 	cat $(ECO_REPORTS)/slice_check.txt
 
+# the worst paths of the functional mode and of each SRAM, one corner a session,
+# on the parasitics that the sign-off command extracted
+SIGNOFF_PARASITICS := build/signoff/ddsu/parasitics
+.PHONY: report-paths
+report-paths: | $(ECO_STAMP)
+	mkdir -p $(ECO_REPORTS)
+	for corner in SS FF; do \
+		test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "report-paths: no $(SIGNOFF_PARASITICS)/$$corner.spef, run make signoff first"; exit 1; }; \
+		$(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl \
+			RUN_LOG_NAME_STEM=worst_paths_$$corner TIMING_CORNER=$$corner \
+			'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
+			DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/constraints/func.sdc SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/$$corner.spef \
+			SLICE_SITES=$(RESULTS)/slice_sites.txt REPORT=$(ECO_REPORTS)/worst_paths_$$corner.txt || exit 1; \
+	done
+	cat $(ECO_REPORTS)/worst_paths_SS.txt $(ECO_REPORTS)/worst_paths_FF.txt
+
 check-scan-sim: | $(ECO_STAMP)
 	test -f tools/sim.mk
 	$(MAKE) --no-print-directory -f tools/sim.mk scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v

@@ -1,0 +1,219 @@
+# inputs come from the environment, because openroad passes no script arguments
+proc require {name {kind files}} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts stderr "worst_paths: $name is not set"
+        exit 2
+    }
+    if {$kind eq "value"} {
+        return $::env($name)
+    }
+    foreach file $::env($name) {
+        if {![file exists $file]} {
+            puts stderr "worst_paths: $name names $file, which does not exist"
+            exit 2
+        }
+    }
+    return $::env($name)
+}
+
+# one corner a session
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : ""}]
+if {$corner ni {SS FF}} {
+    puts stderr "worst_paths: TIMING_CORNER must be SS or FF, not '$corner'"
+    exit 2
+}
+define_corners $corner
+foreach lib [require LIBS_$corner] {
+    read_liberty -corner $corner $lib
+}
+
+# layout and parasitics
+foreach lef [require LEFS] {
+    read_lef $lef
+}
+read_def [require DESIGN]
+set spef [require SPEF]
+read_spef $spef
+
+# The SDC counts port budgets from the mean clock arrival, which it measures only on a
+# built tree, and it sets output loads after the parasitics, which the timer takes only
+# from the next read of the SPEF.
+set ::clock_tree_built 1
+set sdc [require SDC]
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+# seed SRAMs
+set srams [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x64" *]
+if {[llength $srams] != 4} {
+    puts stderr "worst_paths: [llength $srams] instances of fakeram_256x64, not 4"
+    exit 2
+}
+
+# digit field as the slice placement cuts it
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_band [require FLOOR_PORT_BAND value]
+set field_left [expr {[$core xMin] + round($port_band * [$core dx])}]
+set field_right [expr {[$core xMax] - $dbu}]
+set field_bottom [expr {[$core yMin] + $dbu}]
+set field_top [$core yMax]
+foreach sram $srams {
+    set field_top [expr {min($field_top, [[[sta::sta_to_db_inst $sram] getBBox] yMin] - 3 * $dbu)}]
+}
+set columns 20
+set handle [open [require SLICE_SITES]]
+while {[gets $handle line] >= 0} {
+    set columns [expr {max($columns, [lindex $line 2] + 1)}]
+}
+close $handle
+set pitch [expr {($field_right - $field_left) / $columns}]
+set band_height [expr {($field_top - $field_bottom) / 4}]
+
+proc region {x y} {
+    global field_left field_top field_bottom pitch band_height columns
+    if {$x < $field_left} {
+        return "port band"
+    }
+    if {$y > $field_top} {
+        return "SRAM row"
+    }
+    set band [expr {min(3, max(0, ($field_top - $y) / $band_height))}]
+    set column [expr {min($columns - 1, ($x - $field_left) / $pitch)}]
+    return "band $band column $column"
+}
+
+# box of a path pin's cell, or of the pin itself for a port
+proc pin_box {pin} {
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+        set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+    } else {
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    }
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc microns {value} {
+    format %.2f [expr {double($value) / $::dbu}]
+}
+
+proc where {pin} {
+    global core
+    lassign [pin_box $pin] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set place "([microns $x], [microns $y]) [region $x $y]"
+    if {[sta::sta_to_db_pin $pin] ne "NULL"} {
+        return $place
+    }
+    foreach {edge outside} [list west [expr {$x <= [$core xMin]}] east [expr {$x >= [$core xMax]}] \
+                                south [expr {$y <= [$core yMin]}] north [expr {$y >= [$core yMax]}]] {
+        if {$outside} {
+            return "$place, pin on the $edge edge"
+        }
+    }
+    return $place
+}
+
+# stages between the launching and the capturing cell, with the buffers and inverters among them
+proc depth {path_end} {
+    set names {}
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+            lappend names ""
+            lappend cells ""
+        } elseif {[lindex $names end] ne [get_full_name [$pin instance]]} {
+            lappend names [get_full_name [$pin instance]]
+            lappend cells [$pin instance]
+        }
+    }
+    set buffers 0
+    set inverters 0
+    foreach cell [lrange $cells 1 end-1] {
+        incr buffers [get_property [$cell liberty_cell] is_buffer]
+        incr inverters [get_property [$cell liberty_cell] is_inverter]
+    }
+    return [list [expr {[llength $cells] - 2}] $buffers $inverters]
+}
+
+proc path_box {path_end} {
+    set boxes [lmap point [get_property $path_end points] { pin_box [get_property $point pin] }]
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    return "x [microns $x1] to [microns $x2], y [microns $y1] to [microns $y2]"
+}
+
+proc arrival {path_end} {
+    get_property [lindex [get_property $path_end points] end] arrival
+}
+
+proc by_slack {paths} {
+    lsort -real -index 0 [lmap path_end $paths { list [get_property $path_end slack] $path_end }]
+}
+
+# worst paths of the mode, one per endpoint
+set check [dict get {SS setup FF hold} $corner]
+set delay [dict get {SS max FF min} $corner]
+set paths [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+if {[llength $paths] == 0} {
+    puts stderr "worst_paths: no $check path found"
+    exit 2
+}
+set paths [lmap pair [lrange [by_slack $paths] 0 4] { lindex $pair 1 }]
+
+set lines {}
+set mode [file rootname [file tail $sdc]]
+lappend lines "worst $check paths, mode $mode, corner $corner (ps, um)"
+set rank 0
+foreach path_end $paths {
+    incr rank
+    lassign [depth $path_end] stages buffers inverters
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    lappend lines [format "%d  slack %+.1f  arrival %.1f  depth %d (buffers %d, inverters %d)" \
+        $rank [get_property $path_end slack] [arrival $path_end] $stages $buffers $inverters]
+    lappend lines "   from [get_full_name $start] at [where $start]"
+    lappend lines "   to   [get_full_name $end] at [where $end]"
+    lappend lines "   cells in [path_box $path_end]"
+}
+
+# paths into and out of each SRAM
+# The SRAM has a typical view only, so every figure here is an estimate.
+lappend lines ""
+lappend lines "SRAM $check paths, mode $mode, corner $corner (ps, estimates on the typical-only SRAM model)"
+lappend lines [format "%-22s %-9s %7s  %-12s %s" instance path slack "SRAM pin" "other end"]
+foreach sram $srams {
+    set name [get_full_name $sram]
+    set into [find_timing_paths -to $sram -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $into] == 0} {
+        puts stderr "worst_paths: no $check path into $name"
+        exit 2
+    }
+    set into [lindex [by_slack $into] 0 1]
+    lappend lines [format "%-22s %-9s %+7.1f  %-12s %s" $name "$check in" [get_property $into slack] \
+        [get_name [get_property $into endpoint]] [get_full_name [get_property $into startpoint]]]
+    if {$check eq "setup"} {
+        set out [find_timing_paths -from $sram -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $out] == 0} {
+            puts stderr "worst_paths: no setup path out of $name"
+            exit 2
+        }
+        set out [lindex [by_slack $out] 0 1]
+        lappend lines [format "%-22s %-9s %+7.1f  %-12s %s" $name "setup out" [get_property $out slack] \
+            [get_name [get_property $out startpoint]] [get_full_name [get_property $out endpoint]]]
+    }
+}
+
+set text [join $lines \n]
+puts $text
+if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
+    set channel [open $::env(REPORT) w]
+    puts $channel $text
+    close $channel
+}
