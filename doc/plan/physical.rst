@@ -414,6 +414,64 @@ reset synchronizers are the only ones of the 4,416 registers left off
 them. The two clocked flops behind each synchronizer are ordinary scan
 flops.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix after tape-out change only the metal layers.
+``flow/spares.tcl`` adds them after detailed placement and before the clock
+tree, in 17 clusters of 21 cells. Twelve clusters sit in the digit field,
+in each of the four bands at columns 3, 11 and 19. The other five sit at
+the centre of the placed cells of ``u_issue``, ``u_unpack``, ``u_pack``,
+``u_ring`` and ``u_seed``, which puts them in the port band, next to the
+ring node and next to the seed select logic. The placer then legalizes them
+next to those points.
+
+.. list-table:: one cluster
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``
+     - 4
+     - inverter, or the select inverter of a mux
+   * - ``BUFx2``
+     - 2
+     - buffer, delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - gating, small decodes
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - and-or terms
+   * - ``AOI22x1``
+     - 1
+     - and-or terms
+   * - ``AO22x1``
+     - 2
+     - 2-input mux with an inverter on the select (the kit has no mux cell)
+   * - ``SDFHx1``
+     - 2
+     - scan flop
+
+The 357 cells are 1.4% of the 25,092 synthesized cells. Every input,
+clock and scan pins included, is tied low by ``TIELOx1`` cells of the same
+cluster (at most 12 inputs each, 85 in all), and every output is left
+open. Instances are named ``spare_<cluster>_<kind>_<index>`` (for example
+``spare_b2c11_nand2_0`` or ``spare_ring_sdfh_1``), the tie cells
+``spare_<cluster>_tie_<index>`` and their nets ``spare_<cluster>_low_<index>``.
+The gates and the tie nets are marked dont-touch so that no repair removes
+or resizes them. The scan flops are not, because a dont-touch flop stops
+the clock tree builder, so repair can change their threshold voltage. The
+spare flops stay off the scan chains, and the chain tracer accepts a scan
+flop off the chains only under a ``spare_`` name with its clock, scan
+input and scan enable tied low.
+
+The sign-off command needs no entry for them. Its structure, equivalence,
+crossing, constraint and power checks pass with the spare flops in place,
+since their outputs drive nothing.
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
