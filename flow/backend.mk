@@ -147,6 +147,11 @@ report-paths: | $(ECO_STAMP)
 	done
 	cat $(ECO_REPORTS)/worst_paths_SS.txt $(ECO_REPORTS)/worst_paths_FF.txt
 
+# the README's layout picture, from the routed DEF with the wiring hidden
+.PHONY: picture
+picture: | $(ECO_STAMP)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def -rd png=runs/layout.png
+
 check-scan-sim: | $(ECO_STAMP)
 	test -f tools/sim.mk
 	$(MAKE) --no-print-directory -f tools/sim.mk scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
