@@ -124,3 +124,9 @@ sources.VSS = [
 ]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# the block's share of the 3% static drop per rail; the parent takes the other
+# 2% between its bumps and the strap ends (doc/plan.rst, Feed and drop budget)
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0

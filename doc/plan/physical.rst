@@ -313,9 +313,7 @@ from an M2 rail to an M5 strap has three, two and two cuts, 20 ohm in all.
      -
      - 13.4 (2.1%)
 
-M9 is fed along its whole length, as sign-off feeds the block's pins, so it
-adds nothing here. The drop from the parent's bumps to the M9 pins belongs to
-the parent's share of its own limit. Most of the drop lies in the rails, the
+This sum takes M9 as fed along its whole length. Most of the drop lies in the rails, the
 via stacks and M5, which carry the local current of the digit columns. Each
 halving of the M5 pitch would halve the stack drop, but the straps already
 take 15% of the M5 tracks, which is the most that signal routing can give up.
@@ -363,6 +361,54 @@ the drop on this grid is 15.3 mV (2.4%) at ``k = 4`` and 16.6 mV (2.6%) at
 10.8 and 21.6 um, lost about 13 mV in the rails and stacks, 7 mV in M5 and
 12 mV in M6 between M7 straps 10.8 um apart. Sign-off measures the drop with
 the workload's activity.
+
+Feed and drop budget
+~~~~~~~~~~~~~~~~~~~~
+
+Above M9 the kit has only its pad layer, and the parent must not route over
+the block on M8 or M9, so the parent can reach the block's M9 straps in only
+two ways: through bumps or pad-layer connections at its bump pitch, or through
+its own M9 where the straps meet the block's north and south edges. No bump
+map exists for the block, so the grid is designed for the worse of the two,
+the edge feed. The M9 straps run out to the die edges, and sign-off feeds
+each net at the two ends of its 16 straps and nowhere else (``power.sources``
+in ``signoff/ddsu.toml``).
+
+The specification allows 3% of 0.63 V (18.9 mV) per rail, and the drops of
+the block and the parent add. The parent's share must carry the block's
+whole current from its bumps to the strap ends. On an M9 strap of the
+block's width (0.25 ohm/um) each end carries about 1.1 mA at the workload's
+36 mA, so 2% (12.6 mV) lets the parent place its nearest feed up to about
+44 um from the block's edge, which is half the block's height. The block's
+share is the remaining 1% (6.3 mV), and a goal in ``signoff/ddsu.toml``
+holds the sign-off figure ``ir_drop_pct`` to it.
+
+.. list-table:: static drop at the workload's power, SS (estimates)
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - feed
+     - power (mW)
+     - worst drop, mV (%)
+     - where
+   * - every M9 strap along its length (run 07)
+     - 22.9
+     - 1.2 (0.19)
+     - digit columns
+   * - strap ends only, straps stopping 1.08 um inside the die (run 09)
+     - 22.9
+     - 4.3 (0.68)
+     -
+   * - strap ends at the die edges, with the spare cells (run 10)
+     - 22.7
+     - 4.9 (0.77)
+     - VSS at ``u_ram2``; VDD 3.5 mV at (66, 42) um, mid-height in band 0
+
+The edge feed meets the block's 1% share with 23% to spare. The worst point
+of VDD lies at mid-height, furthest from both edges, and that of VSS at the
+SRAM row, where the four SRAMs take their 1.5 mW each through the M5 straps.
+The drop grows in proportion to the power, so a workload that drew 30% more
+than the estimate would use up the block's share.
 
 Clocks
 ~~~~~~
