@@ -132,6 +132,21 @@ last column names the test or run that covers the case now.
        bench runs ``test=core_reset`` and ``test=ring_reset`` (resets at
        several phases with a table write waiting and seed reads running,
        the tables read back)
+   * - R9
+     - The grid's M9 straps, the block's supply pins, stopped 1.08 um inside
+       the die, and the drop was analyzed with every strap fed along its
+       whole length. The parent cannot route M8 or M9 over the block and
+       has no layer above M9 but the pad layer, so without a bump map it
+       can reach the straps only at the north and south edges, which they
+       did not reach. Fed at their ends, the drop rose from 0.19% to 0.68%.
+     - medium
+     - The M9 straps run out to the die edges, sign-off feeds each net only
+       at the 32 strap ends, and the 3% budget is split into 2% for the
+       parent up to the strap ends and 1% for the block
+       (doc/plan.rst, Feed and drop budget; doc/integration.rst,
+       Supplies).
+     - sign-off check ``ir`` with ``power.sources`` at the strap ends and
+       a goal of at most 1% (0.77% in run 10)
 
 A second review of the plan also asked whether a zero remainder is taken
 as an exact result although the final rounding can still drop digits (a
