@@ -1,63 +1,73 @@
 Trenton-DDSU integration
 ========================
 
-``ddsu`` is a flat ASAP7 hard macro of 138.240 x 92.610 um (12,802 um2)
-with a core of 136.080 x 90.450 um, at ``DIGITS_PER_PASS = 6``. Each of the
-processor's eight cores has one instance, placed with its west edge toward
-the decimal FPU's register file and its north edge toward the ring
-neighbours. Signals use M1 to M7, and M8 and M9 carry the supplies. The
-ports and their behaviour are specified in doc/interface.rst, and the
-floorplan, grid and clocking in doc/plan.rst.
+``ddsu`` is a flat ASAP7 hard macro of 138.240 x 92.610 um (12,802 um2),
+with a core of 136.080 x 90.450 um whose edges lie 1.08 um inside the die.
+Each of the processor's eight cores has one instance, placed with its west
+edge toward the decimal FPU's register file and its north edge toward the
+ring neighbours. The block closes at 900 MHz at SS (0.63 V, 100 C). Its
+ports and their behaviour are specified in doc/interface.rst, and its
+floorplan, grid and clocking in doc/plan.rst. Every figure on this page
+comes from the release run named in the README unless it names another.
 
-Views
------
+Hand-off set
+------------
 
-``make views`` builds the hand-off views from the database after the ECO
-stage into ``build/views/``. Each timing corner is written in a session of
-its own, because with several corners loaded the fast model would take the
-slow clock-to-output. The Liberty models are written from the functional
-constraints without the driving cells, which would otherwise count into
-every arc.
+``make signoff`` followed by ``make handoff`` builds the set from a clean
+checkout into ``build/handoff/``. ``make handoff`` copies what the flow and
+its views stage made from the signed-off database and adds nothing of its
+own but the manifest. It refuses to write the set unless the sign-off
+report of the same build exists, is newer than the GDS and judged exactly
+that GDS.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - file
-     - content
+     - content and how it is made
    * - ``ddsu.gds``
      - layout, the flow's merged GDS after the ECO stage
    * - ``ddsu.lef``
-     - abstract, with the occupied layers bloated into obstructions
+     - abstract from the routed database (``write_abstract_lef`` with the
+       occupied layers bloated into obstructions), supply pins on M9
    * - ``ddsu_SS.lib``, ``ddsu_TT.lib``, ``ddsu_FF.lib``
      - timing models of the routed block on extracted wires, functional
-       mode. The clock tree's own latency is inside the arcs, so the
-       source latency is zero.
+       mode, each written in a session with only its own corner loaded and
+       from the functional constraints without driving cells. The clock
+       tree's latency is inside the arcs, so the source latency is zero.
    * - ``ddsu.v``
-     - netlist of the routed block without physical-only cells (taps,
-       fill)
+     - netlist of the routed block without physical-only cells
    * - ``ddsu_SS.spef``, ``ddsu_TT.spef``, ``ddsu_FF.spef``
-     - extracted parasitics
+     - extracted parasitics. The kit has one set of extraction rules, so
+       the three differ only in their headers.
    * - ``func.sdc``, ``shift.sdc``
      - the block's constraints of the functional and scan shift modes
-   * - ``model/func.sdc``
-     - the functional constraints without driving cells, from which the
-       models are written
+   * - ``slice.tcl``, ``slice.txt``, ``slice_check.txt``
+     - the slice placement script and its report on the routed database:
+       each digit column's bounding box and each scripted register's
+       distance from its site
+   * - ``seed_table.hex``, ``seed_table.py``
+     - the seed-table image that the ring loads at boot and its generator.
+       The image is regenerated and compared with the committed one.
+   * - ``MANIFEST.txt``
+     - every file's size and SHA-256, the commit, whether the checkout was
+       clean, and the verdict of the sign-off run of that build
 
-The seed table image is ``model/seed_table.hex`` and the slice report is
-``slice.txt`` in the flow's reports. The views stage has not been run on
-the current design, so no views of it exist yet.
+Footprint and keep-outs
+-----------------------
 
-The SRAM has a typical view only, which the flow uses at every corner with
-a 10% derate on its own delays. Every timing figure and timing model that
-includes an SRAM path or SRAM clock pin is therefore an estimate.
+The abstract blocks M1 to M7 over the whole core. The parent must not route
+signals on M8 or M9 over the block, where the block's supply mesh lies,
+and must keep its own cells out of the die. The four SRAMs lie in a row
+along the north edge, and the pins are on M4 (west edge) and M5 (north and
+south edges).
 
 Pins
 ----
 
 Pins are placed by ``flow/pins.tcl`` from the port names, evenly over their
-stretch of edge. Positions are measured from the core edges, which lie
-1.08 um inside the die.
+stretch of edge. Positions are measured from the core edges.
 
 .. list-table::
    :header-rows: 1
@@ -103,15 +113,36 @@ pins.
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the M9 straps of the block's grid, 1.6 um wide at a
-pitch of 21.6 um for each net, running north-south over the whole block.
-The parent must feed them along their length and must not route signals
-on M8 or M9 over the block. The grid below M9 (rails on M1 and M2, straps
-on M5, M6 and M7, an M8 mesh) and its drop budget are in doc/plan.rst,
-Physical design. The specification's 3% static drop per rail is shared
-between the block and the parent, since their drops add, and the block
-takes no share of the drop along M9. Static IR drop and power have not yet
-been measured by sign-off.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, 16 of each net
+at a pitch of 8.64 um (``VDD`` at x = 7.56 um, ``VSS`` at x = 3.24 um,
+then every 8.64 um), running north-south from the south die edge to the
+north one. Below them lie an M8 mesh, M7, M6 and M5 straps and the M1 and
+M2 rails (doc/plan.rst, Power grid).
+
+The parent must feed both nets through its own M9 where the straps meet
+the north and south die edges, or through bumps or pad-layer connections
+on the straps. The specification's 3% static drop per rail (18.9 mV at
+0.63 V) is split between the levels, whose drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - share
+     - measured by
+   * - parent, bumps to the strap ends
+     - 2% (12.6 mV)
+     - the parent's own analysis, with the block's current of 36 mA at
+       SS (about 1.1 mA at each of the 32 strap ends of a net)
+   * - block, strap ends to the cells
+     - 1% (6.3 mV)
+     - sign-off, fed only at the 32 strap ends of each net: 0.77%
+
+The block's figures rest on the workload's power of 22.7 mW at SS and on
+the SRAMs' typical-only view with 1.5 mW each, so they are estimates.
+With a bump map that feeds the straps from above, the block's drop would
+be lower (0.19% when fed along the whole length).
 
 Clocks
 ------
@@ -134,16 +165,32 @@ Clocks
      - 10 ns
      - setup uncertainty 150 ps, hold 8 ps; asynchronous to ``clk``
 
+Each clock has its own tree inside the block, built from its pin. The
+parent balances its clock to the block against the insertion delay below,
+measured from the ``clk`` pin to the 4,184 register and SRAM clock pins by
+``scripts/clock_report.tcl`` on the routed design with extracted wires.
+The figures include SRAM clock pins, so they are estimates.
+
+.. list-table:: ``clk`` insertion delay
+   :header-rows: 1
+
+   * - corner
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+   * - SS
+     - 241.8
+     - 257.5
+     - 30.5
+   * - FF
+     - 142.7
+     - 152.2
+     - 16.8
+
 The two clocks are asynchronous. Every crossing inside the block goes
 through a two-flop synchronizer or a held bundle, and each has a bound of
 one core period with no hold check. The block sets no clock group, and
 every other path between the clocks stays timed.
-
-Each clock has its own tree inside the block, and the tree builder balances
-it from the pin. The sign-off run recorded in ``runs/r03-first-signoff.rst``
-measured a mean ``clk`` arrival of 225 ps at SS, a skew of 23.6 ps and port
-registers within 13.4 ps of the mean. These are estimates, for the reason
-given under Views.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -177,21 +224,38 @@ loaded with 5 fF.
      - idle in ``func``
 
 ``iss_ready`` and ``res_valid`` are gated by the core reset without a
-clock, and ``ring_out_valid`` by the ring reset. ``rst_n`` and
-``ring_rst_n`` reach only their reset synchronizers, whose direct outputs
-drive only these gates and, for the ring, the table reset's synchronizer.
-The path from each pin is bounded to one core period.
+clock, and ``ring_out_valid`` by the ring reset. The path from each reset
+pin is bounded to one core period.
 
-Resets and boot
----------------
+Resets
+------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
-closes its ports at once. Its registers take the reset at the third or
-fourth clock edge after the pin falls and leave it after the fourth edge
-at which the pin is high. They are
-independent, and doc/interface.rst, Resets, states what each does alone.
-After power-up the unit accepts no operation until its seed table is
-loaded and its enable is set over the ring.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both
+may be asserted asynchronously, for any length and in any order, and each
+closes its domain's ports at once. A domain's registers take the reset at
+the third or fourth edge of its clock after the pin falls and leave it
+after the fourth edge at which the pin is high. doc/interface.rst, Resets,
+states what each reset does alone.
+
+At power-up the parent must start both clocks with both resets low, then
+release them in either order. The ring may send the first packet in the
+cycle after the fourth ``ring_clk`` edge at which ``ring_rst_n`` is high,
+and the core can accept its first operation at the fifth ``clk`` edge at
+which ``rst_n`` is high, once the enable is set. A later core reset keeps
+the table and the enable. A later ring reset keeps the table but clears
+the enable, which must then be set again.
+
+Boot
+----
+
+After power-up the unit accepts no operation until the seed table is
+loaded and the enable is set over the ring. Until then ``iss_ready`` stays
+low, so the core may present an operation on ``iss_valid`` and hold it,
+but none is accepted. The image is ``seed_table.hex`` of the hand-off set:
+a comment line, then 1,024 lines of 16 hexadecimal digits, one 64-bit word
+for each table address from 0. Only addresses 0 to 899 are used, and the
+words at 900 to 1,023 are zero and need not be sent. Ring packets are
+specified in doc/interface.rst, Ring.
 
 .. list-table:: boot sequence
    :header-rows: 1
@@ -200,44 +264,35 @@ loaded and its enable is set over the ring.
    * - step
      - action
    * - 1
-     - Start both clocks with ``rst_n`` and ``ring_rst_n`` low, then
-       release them in either order.
+     - Release both resets as above.
    * - 2
-     - From the cycle after the fourth ``ring_clk`` edge at which
-       ``ring_rst_n`` is high, with ``ring_in_valid`` low in the cycle
-       before, send one broadcast table write (opcode 1) for each address
-       0 to 899 with the word of ``model/seed_table.hex``. All eight units take
-       each broadcast. Writes sent with one idle cycle between them (12
-       ``ring_clk`` cycles apart) never overrun, so the load takes
-       900 x 12 ring cycles, 54 us at 5 ns.
+     - Send one broadcast table write (opcode 1, broadcast bit set, 11
+       bytes) for each address 0 to 899, in any order, with the word of
+       that address. All eight units take each broadcast. With one idle
+       cycle between packets (12 ``ring_clk`` cycles apart) no transfer is
+       overrun, so the load takes 900 x 12 = 10,800 ring cycles, 54 us at
+       200 MHz.
    * - 3
-     - If wanted, read words back with a table read request (opcode 3)
-       and a read packet (opcode 5) at least 10 ring cycles later, and
-       read the status word (opcode 4) for overruns.
+     - Optionally read words back with a table read request (opcode 3)
+       followed at least 10 ring cycles later by a read packet (opcode 5),
+       and read the status word (opcode 4) for overruns.
    * - 4
      - Send a control write (opcode 2) with bit 0 set, broadcast or to
        each node. ``iss_ready`` rises 2 to 4 ``clk`` cycles after the
        node stores it.
 
-A later core reset keeps the table and the enable, and the first
-operation can be accepted at the fifth ``clk`` edge at which ``rst_n`` is
-high.
-A later ring reset keeps the table but clears the enable, so step 4 must
-be repeated.
-
 Scan
 ----
 
 Every register except the four asynchronous flops of the reset
-synchronizers is a scan flop.
-The flops are stitched by place into eight ``clk`` chains and one
-``ring_clk`` chain, so no chain crosses a clock. The tester holds both
-reset pins high and ``scan_en`` high while shifting at 100 MHz. The clock
-gates are open while ``scan_en`` is high, and the SRAM chip enables are
-forced low, so shifting neither reads nor writes the tables. The scan flop
-has only an inverted output, so the data inverts at every stage.
+synchronizers is a scan flop, stitched by place into nine chains. No chain
+crosses a clock. The tester holds both reset pins high and ``scan_en``
+high while shifting at 100 MHz on both clocks (the ``shift`` mode). The
+clock gates are open while ``scan_en`` is high and the SRAM chip enables
+are forced low, so shifting neither reads nor writes the tables. The scan
+flop has only an inverted output, so the data inverts at every stage.
 
-.. list-table:: chains at ``k = 6`` (``scan_chains.txt``)
+.. list-table::
    :header-rows: 1
 
    * - chain
@@ -248,24 +303,36 @@ has only an inverted output, so the data inverts at every stage.
      - 522 each
    * - ``scan_in[3]`` to ``scan_out[3]``, ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
-     - 523 each
+     - 523 each, so data leaves inverted
    * - ``ring_scan_in`` to ``ring_scan_out``
      - ``ring_clk``
      - 234
 
-``make check-scan-sim`` simulates a shift through every chain of the
-routed netlist.
+``make check-scan-sim`` shifts a pattern through every chain of the routed
+netlist.
 
-Open items
-----------
+Spare cells
+-----------
 
-The design is not signed off. The one full sign-off run so far
-(``runs/r03-first-signoff.rst``) passed 24 checks and failed five:
-parasitics, power, IR drop, crossings and the run record. The scan buffer
-names and the listing of the ring reset crossing were fixed after it, but
-no full run has been recorded since. Until one passes, these remain open:
+The block holds 357 spare cells for metal-only fixes, in 17 clusters of 21:
+four inverters, two buffers, three NAND2, three NOR2, two AOI21, two OAI21,
+one AOI22, two AO22 (each a 2-input mux with an inverter on its select) and
+two scan flops. Twelve clusters lie in the digit field, one in each band
+at digit columns 3, 11 and 19, and five next to the issue, unpack, pack,
+ring and seed logic. Every input is tied low by a ``TIELOx1`` of its
+cluster and every output is open. They are named ``spare_<cluster>_<kind>_<index>``,
+so a script can find them in the netlist and the DEF. doc/plan.rst,
+Spare cells, lists the clusters and how sign-off treats them.
 
-* static IR drop and power at the workload's activity, not measured yet
-* the hand-off views of the current design, not built yet
-* the timing figures and models, which are estimates because the SRAM
-  model is typical only
+Estimates
+---------
+
+The SRAM model has a typical view only, which the flow and sign-off use at
+every corner with a 10% derate on its own delays. These figures rest on it
+and are estimates:
+
+* every timing path into or out of an SRAM, and the Liberty models'
+  arcs that pass one
+* the clock insertion delay and skew, which include the SRAM clock pins
+* the power of 22.7 mW and the static drop, with each SRAM taken as
+  1.5 mW
