@@ -101,3 +101,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r08-clean-rebuild.rst
+   * - 09
+     - 0b74f57
+     - make signoff on the new locked limits: PASS; drop with an edge feed
+     - +28.7
+     - 0
+     - +17.1
+     - as run 07
+     - 0, 0
+     - 12,802
+     - r09-lock-rebuild.rst
+   * - 10
+     - af1547b
+     - GDS, ECO; sign-off logic, timing, layout: 19 passed
+     - +31.6
+     - 0
+     - +17.1
+     - 0 short of tracks; 1 edge over the adjusted capacity
+     - 0, not run
+     - 12,802
+     - r10-closure-changes.rst
