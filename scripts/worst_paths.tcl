@@ -183,6 +183,41 @@ foreach path_end $paths {
     lappend lines "   cells in [path_box $path_end]"
 }
 
+# worst setup path into each part of the datapath, which the known risks name
+if {$check eq "setup"} {
+    lappend lines ""
+    lappend lines "worst setup path by part, mode $mode, corner $corner (ps)"
+    foreach {part selection} {
+        "numerator multiplier" {-to u_iter.u_mul_num.partial_*}
+        "denominator multiplier" {-to u_iter.u_mul_den.partial_*}
+        "select fan-out" {-from u_iter.select_*}
+        "accumulate loop" {-to u_iter.u_mul_*.accumulator_*}
+        "next factor" {-to u_iter.factor_*}
+        "remainder path" {-to u_rem.*}
+        "final rounding and pack" {-to u_pack.*}
+    } {
+        lassign $selection direction pattern
+        set cells [get_cells -hierarchical -quiet $pattern]
+        if {[llength $cells] == 0} {
+            puts stderr "worst_paths: no register matches $pattern"
+            exit 2
+        }
+        if {$direction eq "-to"} {
+            set found [find_timing_paths -to [get_pins -of_objects $cells -filter "direction == input"] \
+                -path_delay max -group_path_count 1]
+        } else {
+            set found [find_timing_paths -from $cells -path_delay max -group_path_count 1]
+        }
+        if {[llength $found] == 0} {
+            puts stderr "worst_paths: no setup path for $part"
+            exit 2
+        }
+        set path_end [lindex [by_slack $found] 0 1]
+        lappend lines [format "%-24s %+7.1f  %s to %s" $part [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
+
 # paths into and out of each SRAM
 # The SRAM has a typical view only, so every figure here is an estimate.
 lappend lines ""
