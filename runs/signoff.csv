@@ -4,16 +4,16 @@ ddsu,bench_divide_latency_cycles,39
 ddsu,bench_sqrt_latency_cycles,54
 ddsu,bench_workload_end_ns,57026.8
 ddsu,bench_workload_start_ns,54423.7
-ddsu,cell_area_um2,4204.27
+ddsu,cell_area_um2,4262.27
 ddsu,core_area_um2,12308.4
 ddsu,die_area_um2,12802.4
 ddsu,excepted_endpoints,860
 ddsu,exceptions,22
-ddsu,hold_slack_ns,0.017088
+ddsu,hold_slack_ns,0.017134
 ddsu,max_delays_ns,1.111
 ddsu,period_ns,1.111
-ddsu,power_mw,22.9105
-ddsu,setup_slack_ns,0.028747
+ddsu,power_mw,22.7426
+ddsu,setup_slack_ns,0.031635
 ddsu,synth_cells,25092
 ddsu,timed_endpoints,18398
-ddsu,wire_length_um,198452
+ddsu,wire_length_um,199291

@@ -121,3 +121,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, not run
      - 12,802
      - r10-closure-changes.rst
+   * - 11
+     - 44af698
+     - make signoff --record, clean checkout: PASS
+     - +31.6
+     - 0
+     - +17.1
+     - 0 short of tracks; 1 edge over the adjusted capacity
+     - 0, 0
+     - 12,802
+     - r11-closure-signoff.rst
