@@ -146,7 +146,7 @@ last column names the test or run that covers the case now.
        (doc/plan.rst, Feed and drop budget; doc/integration.rst,
        Supplies).
      - sign-off check ``ir`` with ``power.sources`` at the strap ends and
-       a goal of at most 1% (0.77% in run 10)
+       a goal of at most 1% (0.77% in run 11)
 
 A second review of the plan also asked whether a zero remainder is taken
 as an exact result although the final rounding can still drop digits (a

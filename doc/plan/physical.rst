@@ -399,7 +399,7 @@ holds the sign-off figure ``ir_drop_pct`` to it.
      - 22.9
      - 4.3 (0.68)
      -
-   * - strap ends at the die edges, with the spare cells (run 10)
+   * - strap ends at the die edges, with the spare cells (run 11)
      - 22.7
      - 4.9 (0.77)
      - VSS at ``u_ram2``; VDD 3.5 mV at (66, 42) um, mid-height in band 0
