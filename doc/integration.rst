@@ -57,9 +57,9 @@ that GDS.
 Footprint and keep-outs
 -----------------------
 
-The abstract blocks M1 to M7 over the whole core. The parent must not route
-signals on M8 or M9 over the block, where the block's supply mesh lies,
-and must keep its own cells out of the die. The four SRAMs lie in a row
+The abstract obstructs M1 to M9 wherever the block uses them and carries
+the supply pins on M9. The parent must not route signals
+on M8 or M9 over the block, where the block's supply mesh lies. The four SRAMs lie in a row
 along the north edge, and the pins are on M4 (west edge) and M5 (north and
 south edges).
 
