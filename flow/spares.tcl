@@ -1,11 +1,10 @@
-# Spare cells for metal-only fixes. Each cluster holds the kinds below with
-# every input on a tie cell of its own cluster and every output open; an ECO
-# reconnects them on the upper metals only. The kit has no 2-input mux, so
-# AO22 with an inverter on one select serves as one.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# kinds a cluster
+# The kit has no 2-input mux, so an AO22 with an inverter on one select
+# serves as one.
 set kinds {
     inv INVx1 4
     buf BUFx2 2
