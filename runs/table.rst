@@ -131,3 +131,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r11-closure-signoff.rst
+   * - 12
+     - a20adc4
+     - release 1.0: make signoff --release and make handoff, clean checkout: PASS
+     - +31.6
+     - 0
+     - +17.1
+     - as run 11
+     - 0, 0
+     - 12,802
+     - r12-release.rst
