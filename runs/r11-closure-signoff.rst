@@ -7,7 +7,8 @@ folder. It rebuilt synthesis, the layout with the spare cells, the new
 layer adjustments and the edge-fed grid, the ECO stage and the views,
 then ran the sign-off command with ``--record`` and every own check, in
 18.7 minutes on 8 threads. The command gave SIGNOFF PASS with 27 checks
-(``runs/r11-signoff.txt``), and ``runs/signoff.csv`` was renewed from it.
+(``runs/r11-signoff.txt``, whose lock line is left out), and
+``runs/signoff.csv`` was renewed from it.
 The lock check is not applicable in a clone outside the project folder,
 and the record check not in a recording run. ``make report-paths`` and
 ``make picture`` then ran on the same build.
