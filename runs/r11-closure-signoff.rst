@@ -140,6 +140,18 @@ data into ``u_seed.seed_value`` (+393 ps for ``u_ram0`` and ``u_ram1``,
 about a third of the period to spare. The worst hold into each SRAM is
 +22.7 to +23.5 ps, from the ring's write data and address registers.
 
+New scripts on bad inputs
+-------------------------
+
+Each new script was seen to fail once on a bad input, on scratch copies:
+``scripts/worst_paths.tcl`` on a missing DEF, a missing SPEF and a DEF
+without one SRAM (exit 2 each); ``scripts/layout_picture.py`` on a missing
+DEF, a DEF without placed components and one without an SRAM;
+``scripts/congestion_picture.py`` on a missing, an empty and a truncated
+report; ``scripts/manifest.py`` on a missing report, a report older than
+the GDS, a report that judged another GDS and a truncated one. The chain
+tracer and ``scripts/edge_sources.py`` are covered in run 10.
+
 Not checked here
 ----------------
 
