@@ -1,17 +1,4 @@
-# inputs come from the environment, because openroad passes no script arguments
-proc require {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts stderr "clock_report: $name is not set"
-        exit 2
-    }
-    foreach file $::env($name) {
-        if {![file exists $file]} {
-            puts stderr "clock_report: $name names $file, which does not exist"
-            exit 2
-        }
-    }
-    return $::env($name)
-}
+source [file join [file dirname [info script]] environment.tcl]
 
 set clock_name [expr {[info exists ::env(CLOCK)] ? $::env(CLOCK) : "clk"}]
 set insertion_limit 350.0

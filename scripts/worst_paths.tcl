@@ -1,20 +1,4 @@
-# inputs come from the environment, because openroad passes no script arguments
-proc require {name {kind files}} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        puts stderr "worst_paths: $name is not set"
-        exit 2
-    }
-    if {$kind eq "value"} {
-        return $::env($name)
-    }
-    foreach file $::env($name) {
-        if {![file exists $file]} {
-            puts stderr "worst_paths: $name names $file, which does not exist"
-            exit 2
-        }
-    }
-    return $::env($name)
-}
+source [file join [file dirname [info script]] environment.tcl]
 
 # one corner a session
 set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : ""}]
@@ -157,6 +141,16 @@ proc by_slack {paths} {
     lsort -real -index 0 [lmap path_end $paths { list [get_property $path_end slack] $path_end }]
 }
 
+# the worst path that find_timing_paths gives for the arguments; none stops the report
+proc worst_path {what args} {
+    set found [find_timing_paths -group_path_count 1 {*}$args]
+    if {[llength $found] == 0} {
+        puts stderr "worst_paths: no $what"
+        exit 2
+    }
+    lindex [by_slack $found] 0 1
+}
+
 # worst paths of the mode, one per endpoint
 set check [dict get {SS setup FF hold} $corner]
 set delay [dict get {SS max FF min} $corner]
@@ -203,16 +197,11 @@ if {$check eq "setup"} {
             exit 2
         }
         if {$direction eq "-to"} {
-            set found [find_timing_paths -to [get_pins -of_objects $cells -filter "direction == input"] \
-                -path_delay max -group_path_count 1]
+            set path_end [worst_path "setup path for $part" -path_delay max \
+                -to [get_pins -of_objects $cells -filter "direction == input"]]
         } else {
-            set found [find_timing_paths -from $cells -path_delay max -group_path_count 1]
+            set path_end [worst_path "setup path for $part" -path_delay max -from $cells]
         }
-        if {[llength $found] == 0} {
-            puts stderr "worst_paths: no setup path for $part"
-            exit 2
-        }
-        set path_end [lindex [by_slack $found] 0 1]
         lappend lines [format "%-24s %+7.1f  %s to %s" $part [get_property $path_end slack] \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     }
@@ -225,21 +214,11 @@ lappend lines "SRAM $check paths, mode $mode, corner $corner (ps, estimates on t
 lappend lines [format "%-22s %-9s %7s  %-12s %s" instance path slack "SRAM pin" "other end"]
 foreach sram $srams {
     set name [get_full_name $sram]
-    set into [find_timing_paths -to $sram -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $into] == 0} {
-        puts stderr "worst_paths: no $check path into $name"
-        exit 2
-    }
-    set into [lindex [by_slack $into] 0 1]
+    set into [worst_path "$check path into $name" -to $sram -path_delay $delay -endpoint_path_count 1]
     lappend lines [format "%-22s %-9s %+7.1f  %-12s %s" $name "$check in" [get_property $into slack] \
         [get_name [get_property $into endpoint]] [get_full_name [get_property $into startpoint]]]
     if {$check eq "setup"} {
-        set out [find_timing_paths -from $sram -path_delay max -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $out] == 0} {
-            puts stderr "worst_paths: no setup path out of $name"
-            exit 2
-        }
-        set out [lindex [by_slack $out] 0 1]
+        set out [worst_path "setup path out of $name" -from $sram -path_delay max -endpoint_path_count 1]
         lappend lines [format "%-22s %-9s %+7.1f  %-12s %s" $name "setup out" [get_property $out slack] \
             [get_name [get_property $out startpoint]] [get_full_name [get_property $out endpoint]]]
     }
