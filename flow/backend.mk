@@ -109,12 +109,15 @@ PLATFORM_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_LEF_DIR)/fakeram_256x64.lef
 
+# a script in static timing on the routed design, with the flow's libraries and LEFs
+STA_RUN = $(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run \
+	'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
+	DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/constraints/func.sdc
+
 check-clock-report: | $(ECO_STAMP)
 	test -f scripts/clock_report.tcl
-	$(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
-		RUN_LOG_NAME_STEM=clock_report \
-		'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-		DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/constraints/func.sdc SPEF=$(ECO_RESULTS)/6_final.spef
+	$(STA_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+		SPEF=$(ECO_RESULTS)/6_final.spef
 
 check-slvt-share: | $(ECO_STAMP)
 	test -f scripts/slvt_share.py
@@ -139,10 +142,8 @@ report-paths: | $(ECO_STAMP)
 	mkdir -p $(ECO_REPORTS)
 	for corner in SS FF; do \
 		test -f $(SIGNOFF_PARASITICS)/$$corner.spef || { echo "report-paths: no $(SIGNOFF_PARASITICS)/$$corner.spef, run make signoff first"; exit 1; }; \
-		$(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl \
-			RUN_LOG_NAME_STEM=worst_paths_$$corner TIMING_CORNER=$$corner \
-			'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-			DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/constraints/func.sdc SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/$$corner.spef \
+		$(STA_RUN) RUN_SCRIPT=$(CURDIR)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$$corner TIMING_CORNER=$$corner \
+			SPEF=$(CURDIR)/$(SIGNOFF_PARASITICS)/$$corner.spef \
 			SLICE_SITES=$(RESULTS)/slice_sites.txt REPORT=$(ECO_REPORTS)/worst_paths_$$corner.txt || exit 1; \
 	done
 	cat $(ECO_REPORTS)/worst_paths_SS.txt $(ECO_REPORTS)/worst_paths_FF.txt
