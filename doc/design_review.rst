@@ -156,3 +156,95 @@ the rounding position is known, and drops trailing zeros only from a
 result that is exact in that sense (doc/plan/edges.rst, Pack). Directed
 vectors for both examples and their families were added to ``test=exact``
 and pass.
+
+Release 1.1
+-----------
+
+The single-issue change of release 1.1 was reviewed in the same way before
+the ECO was designed, by reviewers who had only the requirements and the
+plan of the change. The bench runs named below are those of the ECO,
+listed in ``eco/single_issue/design.json``, and the sign-off checks are
+those of its configuration, ``signoff/ddsu_single_issue.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.0 ignored control bits 7:1, and the bench's enable write
+       sent them random. Its ring test writes 0xAB and expects status
+       0x1, but under release 1.1 that write sets single issue, so the
+       status read returns 0x41 and the workload's interval becomes 34
+       cycles against the bound of 28. Boot code that writes 0xFF runs
+       single issue without notice.
+     - high
+     - An unchanged boot sequence is no longer taken to keep release
+       1.0's behaviour. doc/interface.rst requires bit 1 to be written as
+       0 for normal operation and ignores bits 7:2, the boot step of
+       doc/integration.rst writes 0x01, and the bench keeps bit 1 clear
+       in every enable write except those of the single-issue runs.
+     - the ring test and the workload on the ECO's RTL and netlist, with
+       bits 7:2 random and bit 1 clear, giving release 1.0's figures; the
+       single-issue runs (a status read after a write with bit 1 set
+       returns bit 6 set)
+   * - E2
+     - At six digits a pass the slot is released in cycle 32 and the next
+       operation is accepted at edge 34, while the first result arrives
+       in cycle 39. The plan of the change took the interval as the lone
+       latency plus the gap, 41 cycles, which fails as an exact goal on a
+       correct design and is 7 cycles loose as a bound.
+     - medium
+     - The interval is the slot's hold time from the schedule, 34 cycles
+       (doc/plan.rst, Single issue), and the ECO's goal holds it at
+       exactly that figure.
+     - the single-issue runs (``FIGURE single_issue_interval_cycles``);
+       sign-off check ``goals``, goal
+       ``bench_single_issue_interval_cycles`` exactly 34
+   * - E3
+     - About 140 of the 236 ``ring_clk`` registers sit behind the
+       transfer and read-back clock gates, and the ring spare cluster
+       lies among them. A control-bit flop joined to the nearest leaf can
+       be on a gated branch that has no edge during a control write or
+       the ring reset, so it never takes the bit or its reset. That gives
+       an unknown ``iss_ready`` and an equivalence failure. Core-side
+       stages on a slot record's gated clock would advance only when that
+       record is written.
+     - high
+     - Each new flop joins the clock net of the register whose function
+       it extends, found by query from that register's clock pin
+       (``u_ring.enable`` for the control bit, the stages of
+       ``u_ring.u_enable_sync`` for the two new stages).
+     - sign-off check ``equiv``; ``make check-fourstate-sim`` on the
+       ECO's netlist; the clock report on the ECO's database, which lists
+       the new sinks with their arrivals; the single-issue runs (bit set
+       and cleared under traffic)
+   * - E4
+     - The frozen constraints bound the enable crossing from
+       ``u_ring.enable*`` to the synchronizer's first stage by RTL names,
+       which the spare instances do not match. The new path is then timed
+       edge to edge, and at FF (about 75 ps launch, 30 ps of data, 140 to
+       150 ps capture) it misses hold by roughly 40 to 65 ps, more than
+       two spare buffers can mend.
+     - medium
+     - The ECO has its own func and shift constraints, which source the
+       frozen ones and add ``set_max_delay -ignore_clock_latency`` and
+       ``set_false_path -hold`` for the new flops by their names in the
+       ECO's netlist. The ECO configuration's modes name them.
+     - sign-off checks ``constrained``, ``crossings`` and ``slack``
+   * - E5
+     - A configuration named ``ddsu_single_issue`` that includes
+       ``signoff/ddsu.limits.toml`` was taken to fail the lock check, and
+       naming it ``ddsu`` instead would make both configurations share
+       one build folder and one record.
+     - none
+     - None, because it is not a fault. A configuration file
+       ``signoff/ddsu_single_issue.toml`` that includes the locked
+       ``signoff/ddsu.limits.toml`` passes the lock check, and
+       ``runs/signoff.csv`` keys its rows by configuration name, so the
+       two configurations keep separate build folders and records.
+     - sign-off check ``lock``

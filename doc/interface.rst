@@ -6,7 +6,10 @@ numbers. It takes operations from the decimal FPU on a valid/ready issue
 port and returns results on a valid/ready result port. A byte-wide register
 ring on its own clock loads the seed tables at boot, writes the control
 register and reads status. This page gives everything that can be seen at
-the ports, fully enough to build a testbench from.
+the ports, fully enough to build a testbench from. It describes release 1.1.
+Release 1.1 differs from release 1.0 only in bit 1 of the control register
+(single issue) and bit 6 of the status word. Where a rule holds for one
+release only, the release is named.
 
 Ports
 -----
@@ -248,14 +251,20 @@ result to the last.
    * - lone square root
      - 54
      -
+   * - back-to-back divides with single issue set (release 1.1)
+     - 34 between acceptances
+     -
 
-The figures hold at ``DIGITS_PER_PASS = 6`` and are measured by the
-testbench in the sign-off run recorded in ``runs/r03-first-signoff.rst``:
+The figures hold at ``DIGITS_PER_PASS = 6``. Those of release 1.0 are
+measured by the testbench in the sign-off run recorded in
+``runs/r03-first-signoff.rst``:
 the workload run gives the divide figures and the runs over the vector
 files give the square root. The lone latencies equal those of the cycle
 model in doc/plan.rst, Schedule, which gives 18.48 cycles for the interval
 over a longer run. Special operands take the same path and latency as any other
-operation.
+operation. With single issue set, an operation is accepted two cycles
+after its predecessor releases its slot, which gives the 34 cycles of
+doc/plan.rst, Single issue. The lone latencies do not change.
 
 Ordering
 ~~~~~~~~
@@ -264,7 +273,8 @@ The unit holds two operations in iteration at a time. Results leave in
 completion order, each with its tag, so a later operation can return before
 an earlier one (a divide accepted behind a square root, for example). When
 two operations complete in the same cycle, the one accepted first leaves
-first. ``iss_ready`` is low while both slots are held. A slot is released
+first. ``iss_ready`` is low while both slots are held, and with single issue
+set it is low while either slot is held. A slot is released
 when its operation leaves the iteration, so under back-pressure the
 two-entry result buffer and the post-processing pipeline fill, both slots
 stay held and ``iss_ready`` stays low. No operation or result is ever
@@ -293,8 +303,9 @@ after ``rst_n`` falls. Until then the core runs on with both ports closed,
 and what it does in those cycles is cleared by the reset and never reaches
 a port. A core reset empties both slots, the post-processing pipeline and
 the result buffer, so every operation accepted before it is lost and
-returns no result. The seed tables, the control register and the enable
-are kept, and a table transfer in progress completes.
+returns no result. The seed tables and the control register, with the
+enable and single issue, are kept, and a table transfer in progress
+completes.
 
 After ``rst_n`` rises, the first rising edge of ``clk`` at which ``rst_n``
 is high is edge 1. The core's registers are held in reset up to and
@@ -311,7 +322,7 @@ the node runs on with ``ring_out_valid`` closed, so a packet whose last
 byte arrives in those cycles may still act, as if it had ended just before
 the reset, while the nodes downstream see it cut. A ring reset
 clears the ring node, the read-back register and the control register, so
-the enable falls. Operations in flight finish and their results are
+the enable falls and single issue is cleared. Operations in flight finish and their results are
 delivered, but ``iss_ready`` falls within four ``clk`` cycles of
 ``ring_rst_n`` falling, and no operation is accepted until a control write
 sets the enable again. The core end of the table handshake stays in reset
@@ -330,16 +341,68 @@ starts after that idle cycle is decoded and forwarded normally. A packet
 can start in the cycle after edge 4 (sampled at edge 5), if
 ``ring_in_valid`` was low in the cycle before edge 4.
 
-The enable
-~~~~~~~~~~
+Control register
+~~~~~~~~~~~~~~~~
 
-The enable is bit 0 of the control register, in the ring domain. It is
-passed into the core domain through a two-flop synchronizer that belongs
-to the ring's reset. ``iss_ready`` is high only while the synchronized
-enable is set, so ``iss_ready`` rises between 2 and 4 ``clk`` cycles after
-the ``ring_clk`` edge that stores a control write with bit 0 set. Clearing
-the enable stops acceptance in the same way. Operations already accepted
-finish.
+The control register is written by a control write and lives in the ring
+domain. Its bits are passed into the core domain together, through one
+two-flop synchronizer that belongs to the ring's reset. A ring reset clears
+the register; a core reset keeps it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - reset
+     - function
+   * - 0
+     - enable
+     - 0
+     - operations are accepted only while it is set
+   * - 1
+     - single issue
+     - 0
+     - release 1.1: operations are accepted only while both slots are
+       free; release 1.0: ignored
+   * - 7:2
+     -
+     - 0
+     - ignored
+
+Bit 1 must be written as 0 for normal operation. Release 1.0 ignored bits
+7:1, so boot code written for it that sets bit 1 selects single issue in
+release 1.1. The boot step in doc/integration.rst writes 0x01.
+
+``iss_ready`` is high only while the synchronized enable is set, so
+``iss_ready`` rises between 2 and 4 ``clk`` cycles after the ``ring_clk``
+edge that stores a control write with bit 0 set. Clearing the enable stops
+acceptance in the same way. Operations already accepted finish.
+
+Single issue
+~~~~~~~~~~~~
+
+Release 1.1 only. While the synchronized single-issue bit is set,
+``iss_ready`` is high only when both slots are free, so at most one
+operation iterates at a time:
+
+.. code-block:: text
+
+   iss_ready = rst_n & core reset released & enable & (neither slot held,
+               or one slot held and single issue clear)
+
+A change of bit 1 takes effect between 2 and 4 ``clk`` cycles after the
+``ring_clk`` edge that stores it, as the enable does. Operations already
+accepted finish whatever the bit, so setting it with two operations in
+flight stops acceptance until both have released their slots, and clearing
+it with one in flight lets a second be accepted at once. While the bit is
+in effect, two acceptances are at least 34 ``clk`` cycles apart: exactly 34
+for back-to-back divides with ``res_ready`` held high, and more for a
+square root or under back-pressure. Results keep the
+order rules of Ordering, and every accepted operation still returns
+exactly one result. Single issue is meant as a defeature switch: it lets
+the unit run without two operations sharing the iteration, at the
+throughput given under Latency and throughput.
 
 Ring
 ----
@@ -391,7 +454,8 @@ Multi-byte fields are sent most significant byte first.
    * - 2
      - control write
      - 2: header, control
-     - stores the control byte (bit 0 is the enable, bits 7:1 are ignored)
+     - stores the control byte (bit 0 is the enable, bit 1 single issue,
+       bits 7:2 are ignored; release 1.0 ignores bits 7:1)
    * - 3
      - table read request
      - 3: header, address (2)
@@ -441,7 +505,9 @@ Status word
      - core registers held in reset
    * - 5
      - transfer overrun, since the last ring reset
-   * - 63:6
+   * - 6
+     - single issue, as seen in the core domain (release 1.1; 0 in 1.0)
+   * - 63:7
      - 0
 
 Table transfers
@@ -493,32 +559,63 @@ Requests that meet
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 58 12
 
    * - case
      - outcome
+     - release
    * - two operations complete in one cycle
      - the one accepted first leaves first
+     - 1.0, 1.1
    * - seed read and ring table access in one cycle
      - the seed read goes first; the ring access waits while seed reads use
        the SRAMs, at most two cycles, and still completes within the
        transfer bound
+     - 1.0, 1.1
    * - ring table write to a word that an operation in flight reads
      - an operation whose seed read comes after the write's cycle uses the
        new word, one whose read came before uses the old; which of the two
        applies to an operation accepted while the write is in flight is
        free, so a table must not be changed under traffic that uses the
        changed words
+     - 1.0, 1.1
    * - ring read during traffic
      - answered within the transfer bound, with no effect on operations
+     - 1.0, 1.1
    * - core reset during a table transfer
-     - the transfer completes; the table and enable are kept
+     - the transfer completes; the table and the control register are kept
+     - 1.0, 1.1
    * - ring reset during a table transfer
      - the word is written whole or not at all; which is free
+     - 1.0, 1.1
    * - packet cut by ``ring_in_valid`` falling or by a ring reset
      - discarded, as above; the next whole packet acts normally
+     - 1.0, 1.1
    * - ``iss_valid`` held through a core reset
      - nothing is accepted from the moment ``rst_n`` falls; the first
        acceptance is at edge 5 after release
+     - 1.0, 1.1
    * - ``res_ready`` low for any time
      - results wait in the buffer; none is dropped or reordered
+     - 1.0, 1.1
+   * - single issue set with two operations in flight
+     - both finish and return their results; ``iss_ready`` stays low
+       until both slots are free
+     - 1.1
+   * - single issue cleared with one operation in flight
+     - ``iss_ready`` rises once the cleared bit has passed the
+       synchronizer, and a second operation can be accepted beside the
+       first
+     - 1.1
+   * - ``iss_valid`` held while the single-issue bit changes
+     - an operation accepted between the storing ``ring_clk`` edge and the
+       end of the 2 to 4 ``clk`` cycles that the bit takes to pass the
+       synchronizer follows either the old or the new rule, so whether it
+       is the second operation in flight is free; no operation or result
+       is lost, duplicated or reordered
+     - 1.1
+   * - status read while the bit changes
+     - bit 6 of the status word gives the old or the new value; which is
+       free. Bit 6 of a status read that starts after the bit has passed
+       the synchronizer gives the new value
+     - 1.1
