@@ -8,6 +8,7 @@ STAMPS := $(FLOW_BUILD)/stamps
 COLUMNS := $(shell echo $$(( $(DIGITS_PER_PASS) * ((20 + $(DIGITS_PER_PASS) - 1) / $(DIGITS_PER_PASS)) )))
 
 include tools/tools.mk
+include tools/copy.mk
 
 # each stage is keyed on the content of its inputs and of the stage before, never on dates
 RTL := $(sort $(wildcard rtl/*.v))
@@ -90,19 +91,26 @@ model-check:
 	python3 model/test_model.py
 	python3 model/datapath.py bound
 	python3 model/schedule.py
+	python3 eco/single_issue/schedule.py --expect 34
 
 # the sign-off command's checks that need only the sources
 function-check:
 	signoff run signoff/ddsu.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
-# the test command: the function checks run beside the flow through placement
+# the same checks on release 1.1's patched copy
+.PHONY: function-check-single_issue
+function-check-single_issue: eco-tree
+	signoff run signoff/ddsu_single_issue.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function-single_issue
+
+# the test command: the function checks of both releases run beside the flow through placement
 ci:
 	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory -j 2 function-check ci-flow
+	$(MAKE) --no-print-directory -j 3 function-check function-check-single_issue ci-flow
 	$(MAKE) --no-print-directory equiv early
 
 
 include flow/backend.mk
 include tools/equiv.mk
 include tools/sim.mk
+include eco/single_issue/rules.mk
 include flow/handoff.mk

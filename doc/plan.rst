@@ -15,7 +15,8 @@ eight cores has one instance. Division uses Goldschmidt iteration from a
 5-digit seed, and square root the same datapath with a reciprocal square
 root seed. doc/interface.rst specifies the ports. This page specifies the
 units, the number formats and their error bounds, the schedule, and the
-floorplan, clocking, power and timing budgets.
+floorplan, clocking, power and timing budgets. Release 1.1 adds the
+single-issue mode, described under Single issue.
 
 Units
 -----
@@ -329,3 +330,170 @@ status request arrives. The ring unit gives ``unit_enable`` to issue.
 .. include:: plan/physical.rst
 
 .. include:: plan/clocking.rst
+
+Single issue
+------------
+
+Release 1.1 adds a single-issue mode to the unit of release 1.0. Bit 1 of
+the control register, ``single_issue``, is a defeature switch. While it
+is set, an operation is accepted only when both slots are free, so at most
+one operation iterates at a time. Operations already accepted finish whatever
+the bit, and clearing it gives back both slots. With the bit clear every
+figure of release 1.0 holds, and a lone operation's latency is the same in
+either setting. doc/interface.rst, Single issue, specifies the mode as seen
+at the ports.
+
+Interval
+~~~~~~~~
+
+In single issue the interval between back-to-back operations is the time
+for which an operation holds its slot, from its acceptance until the slot
+is released, plus the gap from the release to the next acceptance. For a
+divide at ``k = 6`` the edges follow from Schedule, Lone operations, and
+from the acceptance rule below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - first divide accepted into slot 0
+   * - 28
+     - its multiply-back granted, 4 passes
+   * - 32
+     - ``slot_release[0]`` (cycle 32)
+   * - 33
+     - ``slot_taken[0]`` cleared, ``iss_ready`` high in cycle 33
+   * - 34
+     - second divide accepted into slot 0
+   * - 36, 39
+     - first divide's ``rnd_valid`` and ``res_valid``
+   * - 41
+     - second divide's seed multiply granted
+   * - 68
+     - third divide accepted
+
+The interval is therefore 34 cycles, the 33 cycles for which the slot is
+held and the cycle in which ``iss_ready`` is high. In general a multiply-back
+granted at edge G with P passes lets the next operation in at edge
+G + P + 2, which gives 28 + 4 + 2 = 34 for a divide and 43 + 4 + 2 = 49 for
+a square root. Every result follows its acceptance by the lone latency, so
+results also leave 34 cycles apart. The interval is above the
+specification's bound of 28 cycles, which applies to the unit with the bit
+clear.
+
+The interval is not the lone latency plus the gap (39 + 2 = 41 cycles).
+That sum assumes that the next operation waits for the previous result,
+but the slot is released when the multiply-back's last pass leaves the
+select stage. The first divide's remainder check, rounding and packing
+(cycles 33 to 39) then run in their own pipeline while the second divide
+passes through the input register, unpack and seed lookup. The second
+divide reaches the multipliers at edge 41 and the remainder unit at edge
+62, after the first has left both, so the overlap costs nothing. As an
+exact goal 41 would fail on a correct design, and as a bound it would be 7
+cycles loose (design review E2).
+
+``eco/single_issue/schedule.py`` runs the cycle model of Schedule with the
+single-issue term added to its acceptance rule, over 128 back-to-back
+operations. At ``k = 6`` it accepts divides exactly 34 cycles apart and
+square roots 49 apart, with every result at the lone latency (39 and 54
+cycles). ``make model-check`` runs it and fails if the divide interval is
+not 34. The testbench's single-issue run prints the interval between
+acceptances as ``FIGURE single_issue_interval_cycles``, and the sign-off of
+release 1.1 holds the goal ``bench_single_issue_interval_cycles`` at exactly
+34.
+
+Control path
+~~~~~~~~~~~~
+
+``single_issue`` is a ring-domain register beside ``enable`` in
+``u_ring``. The same control write stores both, and only the ring reset
+clears them, so a core reset keeps single issue as it keeps the enable.
+``u_enable_sync`` is widened to two bits and carries ``{single_issue,
+enable}`` into ``clk`` with the same two flops per bit and the same reset,
+``table_reset_n``. Both bits therefore take effect 2 to 4 ``clk`` cycles
+after the ``ring_clk`` edge that stores them, and they form one
+synchronizer crossing. The second output, ``single_issue_core``, adds one
+term to the ready of ``u_issue``:
+
+.. code-block:: verilog
+
+   ready = core_reset_n & unit_enable & ~(slot_taken[0] & slot_taken[1])
+         & ~(single_issue_core & (slot_taken[0] | slot_taken[1]));
+
+The issue unit allocates slot 0 whenever both slots are free, so in single
+issue every new operation takes slot 0. ``single_issue_core`` is also bit 6
+of the status word, which is formed in the ``clk`` domain.
+
+ECO
+~~~
+
+Release 1.1 is made on release 1.0's routed database, the output of the
+flow's final repair round, by ``eco/single_issue/eco.tcl``. Only wiring
+changes: every cell that the change needs is a spare cell placed at
+release 1.0, and no cell is added, removed, moved or resized. Release 1.0's
+RTL, scripts and database stay as they are, and the RTL and bench changes
+are patches in ``eco/single_issue`` that make applies to a copy. The copy's
+RTL is synthesized only as the reference for the equivalence check of the
+ECO's netlist.
+
+The script finds every object from a register of the RTL or a port, and
+checks that the gates around it are those of release 1.0's netlist, so it
+stops on any other database. The change needs three flops and ten gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+     - cluster
+   * - control register bit 1 and its load-or-hold mux
+     - SDFHx1, AO22x1, NAND2x1 and two INVx1
+     - ring
+   * - second bit of the enable's synchronizer, with the table reset
+     - two SDFHx1, two NOR2x1
+     - seed
+   * - ready term: enable unless single issue and a slot is held
+     - INVx1, NAND2x1, AOI21x1
+     - ring
+   * - status word bit 6
+     - AO22x1
+     - seed
+
+Spares are found by name (``spare_<cluster>_<kind>_<n>``) and taken by
+distance: the nearest free spare of the kind to the logic that it joins.
+The two synchronizer stages come as a pair from the nearest cluster with
+two free flops, so they sit side by side and the wire between them is
+short. The seed cluster is nearer to the enable's synchronizer than the
+issue cluster, so the pair comes from there. The control bit's mux reuses
+the load and not-load nets of the enable's own mux, so a control write
+stores both bits at the same edge and the ring reset clears both. The
+status bit's AO22 takes the status select and its complement from the
+gate that drives ``answer[6]`` today, and the old gate is left without a
+load.
+
+Each new flop's clock pin is joined to the clock net that drives the
+register whose function it extends, found from that register's clock pin:
+``u_ring.enable`` for the control bit and the enable synchronizer's two
+stages for the new stages. The nearest clock leaf is not used, because in
+the ring domain it can be a branch behind the transfer or read-back clock
+gate, which gives no edge during a control write or a ring reset (design
+review E3). No buffer is added to the tree.
+
+Scan stays full. Each new flop is stitched into the chain of its own clock
+after the nearest chain flop that is no synchronizer stage, by rewiring its
+SI and SE and the next flop's SI. The two synchronizer stages go in as a
+pair, first stage first, so no chain ends on a first stage. The ring chain
+grows by one flop and one core chain by two.
+
+Only the nets whose pins changed are routed again: their wires are
+removed, the global router routes them incrementally, and the detailed
+router completes them. A timing or electrical fix may use only rerouting
+or a placed spare buffer.
+
+The new crossing is constrained in ``eco/single_issue/crossings.sdc``,
+which the ECO's functional and shift constraints source after the frozen
+ones. It repeats the enable crossing's pair, a maximum delay of one core
+period without clock latency and no hold check, for the spare flops, whose
+names the frozen constraints do not match (design review E4).

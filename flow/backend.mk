@@ -34,7 +34,7 @@ FINAL_STAMP := $(STAMPS)/final-$(FINAL_KEY)
 ECO_STAMP := $(STAMPS)/eco-$(ECO_KEY)
 VIEWS_STAMP := $(STAMPS)/views-$(VIEWS_KEY)
 
-.PHONY: cts route final eco views signoff
+.PHONY: cts route final eco views signoff-base
 .PHONY: check-clock-report check-slvt-share check-outline check-slice check-scan-sim check-fourstate-sim
 
 cts: $(CTS_STAMP)
@@ -98,7 +98,7 @@ OWN_CHECKS := clock-report slvt-share outline slice scan-sim fourstate-sim
 SIGNOFF_FAILED := $(FLOW_BUILD)/signoff_failed.txt
 SIGNOFF_ARGS ?=
 
-signoff: $(VIEWS_STAMP)
+signoff-base: $(VIEWS_STAMP)
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/ddsu.toml $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix check-,$(OWN_CHECKS)) || echo "own checks" >> $(SIGNOFF_FAILED)

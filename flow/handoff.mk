@@ -1,25 +1,30 @@
 # the set that chip integration receives, from the views and the routed database of make signoff
-HANDOFF_DIR := $(CURDIR)/build/handoff
-SIGNOFF_CONFIG := signoff/ddsu.toml
-SIGNOFF_REPORT := build/signoff/ddsu/report.json
 SIGNOFF_RUN ?=
 HANDOFF_VIEWS := ddsu.gds ddsu.lef ddsu.v func.sdc shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),ddsu_$(corner).lib ddsu_$(corner).spef)
 
-.PHONY: handoff
-
+# $(call handoff_set,FOLDER,VIEWS,SLICE_REPORTS,CONFIG,REPORT,RELEASE)
 # The sign-off run is not started here. Its report must already judge this GDS, and
 # the copies keep their times so that the manifest can tell a stale report.
-handoff: check-slice | $(VIEWS_STAMP)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp -p $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
-	cp -p flow/slice.tcl $(ECO_REPORTS)/slice.txt $(ECO_REPORTS)/slice_check.txt $(HANDOFF_DIR)/
+define handoff_set
+rm -rf $(1)
+mkdir -p $(1)
+cp -p $(addprefix $(2)/,$(HANDOFF_VIEWS)) $(1)/
+cp -p flow/slice.tcl $(3)/slice.txt $(3)/slice_check.txt $(1)/
+cp -p model/seed_table.py $(1)/
+python3 model/seed_table.py -o $(1)/seed_table.hex
+cmp model/seed_table.hex $(1)/seed_table.hex || { echo "seed table: model/seed_table.hex differs from its generator"; exit 1; }
+python3 scripts/manifest.py $(1) --report $(5) --config $(4) --gds ddsu.gds --run "$(SIGNOFF_RUN)" --release $(6) \
+	|| { rm -rf $(1); exit 1; }
+cat $(1)/MANIFEST.txt
+endef
 
-	cp -p model/seed_table.py $(HANDOFF_DIR)/
-	python3 model/seed_table.py -o $(HANDOFF_DIR)/seed_table.hex
-	cmp model/seed_table.hex $(HANDOFF_DIR)/seed_table.hex || { echo "seed table: model/seed_table.hex differs from its generator"; exit 1; }
+.PHONY: handoff handoff-1.0
 
-	python3 scripts/manifest.py $(HANDOFF_DIR) --report $(SIGNOFF_REPORT) --config $(SIGNOFF_CONFIG) --gds ddsu.gds --run "$(SIGNOFF_RUN)" \
-		|| { rm -rf $(HANDOFF_DIR); exit 1; }
-	cat $(HANDOFF_DIR)/MANIFEST.txt
+# release 1.1, from the ECO's database
+handoff: check-$(SI_NAME)-slice | $(SI_VIEWS_STAMP)
+	$(call handoff_set,$(CURDIR)/build/handoff,$(SI_VIEWS_DIR),$(SI_REPORTS),$(SI_CONFIG),build/signoff/ddsu_$(SI_NAME)/report.json,1.1)
+
+# release 1.0, from its own routed database
+handoff-1.0: check-slice | $(VIEWS_STAMP)
+	$(call handoff_set,$(CURDIR)/build/handoff-1.0,$(VIEWS_DIR),$(ECO_REPORTS),signoff/ddsu.toml,build/signoff/ddsu/report.json,1.0)

@@ -42,6 +42,7 @@ parser.add_argument("--config", required=True, help="the sign-off configuration 
 parser.add_argument("--gds", required=True, help="the GDS in the hand-off folder")
 parser.add_argument("--output", default="MANIFEST.txt")
 parser.add_argument("--run", default="", help="the run record of that sign-off run")
+parser.add_argument("--release", required=True, help="the release that the set belongs to")
 args = parser.parse_args()
 
 output = os.path.join(args.folder, args.output)
@@ -94,7 +95,7 @@ commit = git("rev-parse", "HEAD").strip()
 changes = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
 
 lines = [
-    "ddsu hand-off",
+    f"ddsu hand-off, release {args.release}",
     "",
     f"commit             {commit}",
     f"work tree          {'dirty: ' + ', '.join(changes) if changes else 'clean'}",
