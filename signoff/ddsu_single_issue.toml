@@ -162,3 +162,11 @@ max = 0
 figure = "bench_single_issue_interval_cycles"
 min = 34
 max = 34
+
+# The metal-only ECO makes the synchronizer's second bit from two spare flops,
+# which keep their spare names (spare_seed_sdfh_0 and spare_seed_sdfh_1), so
+# the RTL check cannot pair them with the widened synchronizer by name. The
+# equivalence check proves them against the patched RTL's synthesis.
+[[retimed]]
+registers = ["u_ring.u_enable_sync.stage0", "u_ring.u_enable_sync.stage1"]
+reason = "the ECO's synchronizer stages are spare flops under their spare names; equiv proves them against the patched RTL's synthesis"

@@ -271,11 +271,14 @@ dict for {name role} $::used {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $role]
 }
 
-# scan: each new flop goes into the chain of its own clock after the nearest
-# chain flop of that clock that is no synchronizer stage, and the pair stays
-# in order, so that no chain ends on a first stage
-proc chain_predecessor {clock point} {
+# scan: each new flop goes into the chain of its own clock after a chain
+# flop that is no synchronizer stage, and the pair stays in order, so that no
+# chain ends on a first stage. The nearest such flop on the new flop's own
+# clock net is taken first: with the same leaf at both ends the shift path's
+# hold margin does not rest on the skew between leaves.
+proc chain_predecessor {clock clock_net point} {
   set best ""
+  set best_same 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* $name] || [string match *stage* $name]} {
@@ -294,8 +297,10 @@ proc chain_predecessor {clock point} {
     if {[llength $next] != 1 || [clock_root $inst] ne $clock} {
       continue
     }
-    if {$best eq "" || [distance $inst $point] < [distance $best $point]} {
+    set same [expr {[pin_net $inst CLK] eq $clock_net}]
+    if {$best eq "" || $same > $best_same || ($same == $best_same && [distance $inst $point] < [distance $best $point])} {
       set best $inst
+      set best_same $same
     }
   }
   if {$best eq ""} {
@@ -314,8 +319,8 @@ proc next_scan_input {inst} {
 
 set ring_clock [clock_root $enable]
 set core_clock [clock_root $stage0]
-set ring_previous [chain_predecessor $ring_clock [centre $control]]
-set core_previous [chain_predecessor $core_clock [point_of $sync0 $sync1]]
+set ring_previous [chain_predecessor $ring_clock [pin_net $enable CLK] [centre $control]]
+set core_previous [chain_predecessor $core_clock [pin_net $stage0 CLK] [point_of $sync0 $sync1]]
 note "scan: [$control getName] after [$ring_previous getName] ($ring_clock);\
   [$sync0 getName] and [$sync1 getName] after [$core_previous getName] ($core_clock)"
 
