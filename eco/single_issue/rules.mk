@@ -134,3 +134,9 @@ check-$(SI_NAME)-scan-sim: | $(SI_ECO_STAMP)
 
 check-$(SI_NAME)-fourstate-sim: | $(SI_ECO_STAMP)
 	tools/sim/fourstate_netlist.sh $(SI_RESULTS)/6_final.v $(SI_CHECKS)/fourstate
+
+# the ECO's cells and new nets on the layout, for the run record
+.PHONY: eco-picture
+eco-picture: | $(SI_ECO_STAMP)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py -rd def=$(SI_RESULTS)/6_final.def \
+		-rd report=$(SI_REPORTS)/6_eco_$(SI_NAME).txt -rd png=runs/r13-eco-cells.png
