@@ -54,6 +54,50 @@ that GDS.
      - every file's size and SHA-256, the commit, whether the checkout was
        clean, and the verdict of the sign-off run of that build
 
+Releases
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - release
+     - hand-off set
+   * - 1.0
+     - ``make handoff-1.0`` into ``build/handoff-1.0/``, from release
+       1.0's routed database, which every later checkout still rebuilds;
+       first built on commit a20adc4 (tag v1.0)
+   * - 1.1
+     - ``make handoff`` into ``build/handoff/``, from the routed database
+       of the release 1.1 ECO, which is release 1.0's database with the
+       single-issue change made in metal
+
+The manifest of each set gives the commit it was built from and the
+verdict of the sign-off run that judged its GDS.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the function only. It adds single issue as bit 1 of
+the control register and bit 6 of the status word (doc/interface.rst,
+Control register). Only the wiring above the cells changes, so the
+footprint, the pins and their order, the supplies, the clock pins and the
+port budgets are those of release 1.0, and the parent needs no change to
+its floorplan or its netlist.
+
+The timing models, the netlist, the GDS and the parasitics are new files
+under the same names, written from the ECO's database. The Liberty models
+and the abstract keep every pin name of release 1.0. The constraints add
+the bound and the hold exception for the single-issue bit's path into the
+enable's synchronizer and are otherwise unchanged. Single issue is kept by
+a core reset and cleared by a ring reset, like the enable.
+
+The three flops that single issue adds are stitched into scan chains of
+their own clocks: chain 3 grows by two flops and the ring chain by one,
+so the ring chain's data now leaves inverted (Scan). The other figures on this page are those of release
+1.0. The ECO's sign-off measures clock insertion, skew and the port
+budgets again against the same limits.
+
 Footprint and keep-outs
 -----------------------
 
@@ -277,9 +321,15 @@ specified in doc/interface.rst, Ring.
        followed at least 10 ring cycles later by a read packet (opcode 5),
        and read the status word (opcode 4) for overruns.
    * - 4
-     - Send a control write (opcode 2) with bit 0 set, broadcast or to
-       each node. ``iss_ready`` rises 2 to 4 ``clk`` cycles after the
-       node stores it.
+     - Send a control write (opcode 2) with the control byte 0x01,
+       broadcast or to each node. ``iss_ready`` rises 2 to 4 ``clk``
+       cycles after the node stores it.
+
+Bit 0 of the control byte is the enable. In release 1.1 bit 1 set selects
+single issue (doc/interface.rst, Single issue), and bits 7:2 are ignored.
+Release 1.0 ignored bits 7:1, so boot code written for it that sets bit 1
+(for example by writing 0xFF) selects single issue in release 1.1, and the
+unit then iterates one operation at a time.
 
 Scan
 ----
@@ -297,16 +347,27 @@ flop has only an inverted output, so the data inverts at every stage.
 
    * - chain
      - clock
-     - flops
+     - flops, release 1.0
+     - flops, release 1.1
    * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 2 and 4 to 6
      - ``clk``
      - 522 each
-   * - ``scan_in[3]`` to ``scan_out[3]``, ``scan_in[7]`` to ``scan_out[7]``
+     - 522 each
+   * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
-     - 523 each, so data leaves inverted
+     - 523
+     - 525
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk``
+     - 523
+     - 523
    * - ``ring_scan_in`` to ``ring_scan_out``
      - ``ring_clk``
      - 234
+     - 235
+
+Data leaves a chain of odd length inverted: chains 3 and 7 in both
+releases, and the ring chain in release 1.1.
 
 ``make check-scan-sim`` shifts a pattern through every chain of the routed
 netlist.
