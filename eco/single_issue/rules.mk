@@ -104,18 +104,26 @@ signoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-$(SI_NAME) || echo "release 1.1" >> $(CURDIR)/build/signoff_failed.txt
 	if [ -f $(CURDIR)/build/signoff_failed.txt ]; then echo "sign-off failed:"; cat $(CURDIR)/build/signoff_failed.txt; exit 1; fi
 
-# the clock report on both clocks, with the new flops' arrivals picked out
+# the clock report of the core clock, then the new flops' clock arrivals on
+# both clocks beside those of the registers they extend, one corner a session
+SI_STA_RUN = $(STA_RUN) FLOW_VARIANT=$(SI_NAME) DESIGN=$(SI_RESULTS)/6_final.def SDC=$(CURDIR)/$(SI_SOURCE)/func.sdc \
+	SPEF=$(SI_RESULTS)/6_final.spef
+
 check-$(SI_NAME)-clock-report: | $(SI_ECO_STAMP)
 	test -f scripts/clock_report.tcl
 	mkdir -p $(SI_REPORTS)
-	for clock in clk ring_clk; do \
-		$(STA_RUN) FLOW_VARIANT=$(SI_NAME) DESIGN=$(SI_RESULTS)/6_final.def SDC=$(CURDIR)/$(SI_SOURCE)/func.sdc \
-			RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$clock \
-			SPEF=$(SI_RESULTS)/6_final.spef CLOCK=$$clock > $(SI_REPORTS)/clock_report_$$clock.txt 2>&1 \
-			|| { tail -20 $(SI_REPORTS)/clock_report_$$clock.txt; exit 1; }; \
-		grep -E "^(SS|FF):|^  |clock_report" $(SI_REPORTS)/clock_report_$$clock.txt; \
+	$(SI_STA_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+		> $(SI_REPORTS)/clock_report.txt 2>&1 || { tail -20 $(SI_REPORTS)/clock_report.txt; exit 1; }
+	grep -E "^(SS|FF):|^  |clock_report" $(SI_REPORTS)/clock_report.txt
+	rm -f $(SI_REPORTS)/new_sinks.txt
+	for corner in SS FF; do \
+		$(SI_STA_RUN) RUN_SCRIPT=$(CURDIR)/$(SI_SOURCE)/new_sinks.tcl RUN_LOG_NAME_STEM=new_sinks_$$corner TIMING_CORNER=$$corner \
+			ECO_REPORT=$(SI_REPORTS)/6_eco_$(SI_NAME).txt > $(SI_REPORTS)/new_sinks_$$corner.log 2>&1 \
+			|| { tail -20 $(SI_REPORTS)/new_sinks_$$corner.log; exit 1; }; \
+		grep -E "^$$corner " $(SI_REPORTS)/new_sinks_$$corner.log >> $(SI_REPORTS)/new_sinks.txt; \
 	done
-	python3 $(SI_SOURCE)/new_sinks.py $(SI_REPORTS)/6_eco_single_issue.txt $(SI_REPORTS)/clock_report_clk.txt $(SI_REPORTS)/clock_report_ring_clk.txt
+	test $$(grep -c "clknet" $(SI_REPORTS)/new_sinks.txt) -eq 6 || { echo "new sinks: expected three flops at two corners"; exit 1; }
+	cat $(SI_REPORTS)/new_sinks.txt
 
 check-$(SI_NAME)-slvt-share: | $(SI_ECO_STAMP)
 	python3 scripts/slvt_share.py $(SI_RESULTS)/6_final.def
