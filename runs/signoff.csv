@@ -17,3 +17,22 @@ ddsu,setup_slack_ns,0.031635
 ddsu,synth_cells,25092
 ddsu,timed_endpoints,18398
 ddsu,wire_length_um,199291
+ddsu_single_issue,bench_divide_interval_cycles,18.45
+ddsu_single_issue,bench_divide_latency_cycles,39
+ddsu_single_issue,bench_single_issue_interval_cycles,34
+ddsu_single_issue,bench_sqrt_latency_cycles,54
+ddsu_single_issue,bench_workload_end_ns,57026.8
+ddsu_single_issue,bench_workload_start_ns,54423.7
+ddsu_single_issue,cell_area_um2,4262.27
+ddsu_single_issue,core_area_um2,12308.4
+ddsu_single_issue,die_area_um2,12802.4
+ddsu_single_issue,excepted_endpoints,864
+ddsu_single_issue,exceptions,24
+ddsu_single_issue,hold_slack_ns,0.017322
+ddsu_single_issue,max_delays_ns,1.111
+ddsu_single_issue,period_ns,1.111
+ddsu_single_issue,power_mw,22.7461
+ddsu_single_issue,setup_slack_ns,0.031635
+ddsu_single_issue,synth_cells,24906
+ddsu_single_issue,timed_endpoints,18410
+ddsu_single_issue,wire_length_um,199532
