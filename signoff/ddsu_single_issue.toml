@@ -170,3 +170,26 @@ max = 34
 [[retimed]]
 registers = ["u_ring.u_enable_sync.stage0", "u_ring.u_enable_sync.stage1"]
 reason = "the ECO's synchronizer stages are spare flops under their spare names; equiv proves them against the patched RTL's synthesis"
+
+# faults planted in the patched RTL copy after make has applied the patches;
+# the mutant draws need not reach the single-issue logic, so each of its
+# parts is broken once here and the bench must fail
+[[fault]]
+name = "single_issue_ignores_slot_1"
+build = '''sed -i 's/(slot_taken\[0\] | slot_taken\[1\])/slot_taken[0]/' build/eco/single_issue/rtl/ddsu_issue.v && grep -q '& ~(single_issue & slot_taken\[0\])' build/eco/single_issue/rtl/ddsu_issue.v'''
+fails = "bench"
+
+[[fault]]
+name = "single_issue_bit_from_data_0"
+build = '''sed -i 's/single_issue <= ring_in_data\[1\];/single_issue <= ring_in_data[0];/' build/eco/single_issue/rtl/ddsu_ring.v && grep -q 'single_issue <= ring_in_data\[0\];' build/eco/single_issue/rtl/ddsu_ring.v'''
+fails = "bench"
+
+[[fault]]
+name = "single_issue_kept_by_ring_reset"
+build = '''sed -i '/single_issue <= 1.b0;/d' build/eco/single_issue/rtl/ddsu_ring.v && ! grep -q 'single_issue <= 1.b0;' build/eco/single_issue/rtl/ddsu_ring.v'''
+fails = "bench"
+
+[[fault]]
+name = "single_issue_missing_from_status"
+build = '''sed -i "s/{57'd0, single_issue_core, /{57'd0, 1'b0, /" build/eco/single_issue/rtl/ddsu_ring.v && grep -q "{57'd0, 1'b0, 1'b0," build/eco/single_issue/rtl/ddsu_ring.v'''
+fails = "bench"

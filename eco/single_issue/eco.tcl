@@ -253,7 +253,7 @@ proc compare_distance {point a b} {
 set control [take_spare sdfh "single_issue, ring domain" [centre $enable]]
 lassign [take_spare_pair sdfh {"synchronizer first stage" "synchronizer second stage"} [point_of $stage0 $stage1]] sync0 sync1
 
-set ring_inverter [take_spare inv "single_issue for the hold path" [centre $enable]]
+set ring_inverter [take_spare inv "single_issue fed back to the mux" [centre $enable]]
 set data_gate [take_spare nand2 "ring data bit 1 and ring reset" [centre $enable]]
 set data_inverter [take_spare inv "ring data bit 1 and ring reset" [centre $enable]]
 set ring_mux [take_spare ao22 "control write or hold" [centre $enable]]
