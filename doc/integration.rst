@@ -94,9 +94,11 @@ a core reset and cleared by a ring reset, like the enable.
 
 The three flops that single issue adds are stitched into scan chains of
 their own clocks: chain 3 grows by two flops and the ring chain by one,
-so the ring chain's data now leaves inverted (Scan). The other figures on this page are those of release
-1.0. The ECO's sign-off measures clock insertion, skew and the port
-budgets again against the same limits.
+so the ring chain's data now leaves inverted (Scan). The other figures on
+this page are those of release 1.0. The ECO's sign-off measured clock
+insertion, skew and the port budgets again against the same limits, and
+they are unchanged but for the port registers' offset from the mean
+arrival, 13.2 ps in place of 13.1 ps (run 13).
 
 Footprint and keep-outs
 -----------------------

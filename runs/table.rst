@@ -141,3 +141,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r12-release.rst
+   * - 13
+     - b42471c
+     - release 1.1 ECO on release 1.0's routed database, make signoff-single_issue --record: PASS
+     - +31.6
+     - 0
+     - +17.3
+     - 39 nets routed again
+     - 0, 0
+     - 12,802
+     - r13-eco.rst
