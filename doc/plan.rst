@@ -482,10 +482,13 @@ gate, which gives no edge during a control write or a ring reset (design
 review E3). No buffer is added to the tree.
 
 Scan stays full. Each new flop is stitched into the chain of its own clock
-after the nearest chain flop that is no synchronizer stage, by rewiring its
-SI and SE and the next flop's SI. The two synchronizer stages go in as a
-pair, first stage first, so no chain ends on a first stage. The ring chain
-grows by one flop and one core chain by two.
+by rewiring its SI and SE and the next flop's SI. It follows the nearest
+chain flop on its own clock net that is no synchronizer stage, so the
+shift path's hold margin does not rest on the skew between two leaves: the
+control bit follows ``u_ring.enable``, and the pair follows a seed-index
+register of the unpack unit. The two synchronizer stages go in as a pair,
+first stage first, so no chain ends on a first stage. The ring chain grows
+by one flop and chain 3 by two.
 
 Only the nets whose pins changed are routed again: their wires are
 removed, the global router routes them incrementally, and the detailed
