@@ -151,3 +151,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r13-eco.rst
+   * - 14
+     - 0705572
+     - release 1.1 candidate: make signoff --release (both configurations) and both hand-off sets, clean checkout: PASS
+     - +31.6
+     - 0
+     - +17.1, +17.3
+     - as runs 12 and 13
+     - 0, 0
+     - 12,802
+     - r15-release.rst
+   * - 15
+     - 30eec45
+     - release 1.1: make signoff --release (both configurations, faults included) and both hand-off sets, clean checkout: PASS
+     - +31.6
+     - 0
+     - +17.1, +17.3
+     - as runs 12 and 13
+     - 0, 0
+     - 12,802
+     - r15-release.rst
