@@ -13,10 +13,12 @@ comes from the release run named in the README unless it names another.
 Hand-off set
 ------------
 
-``make signoff`` followed by ``make handoff`` builds the set from a clean
-checkout into ``build/handoff/``. ``make handoff`` copies what the flow and
-its views stage made from the signed-off database and adds nothing of its
-own but the manifest. It refuses to write the set unless the sign-off
+``make signoff`` followed by ``make handoff`` builds the set of the
+current release, 1.1, from a clean checkout into ``build/handoff/``, and
+``make handoff-1.0`` the set of release 1.0 into ``build/handoff-1.0/``
+(Releases, below). Each copies what the flow and its views stage made from
+that release's signed-off database and adds nothing of its own but the
+manifest. It refuses to write the set unless the sign-off
 report of the same build exists, is newer than the GDS and judged exactly
 that GDS.
 
@@ -27,7 +29,8 @@ that GDS.
    * - file
      - content and how it is made
    * - ``ddsu.gds``
-     - layout, the flow's merged GDS after the ECO stage
+     - layout, the flow's merged GDS after its final repair round (1.0)
+       or after the single-issue ECO (1.1)
    * - ``ddsu.lef``
      - abstract from the routed database (``write_abstract_lef`` with the
        occupied layers bloated into obstructions), supply pins on M9
@@ -42,7 +45,9 @@ that GDS.
      - extracted parasitics. The kit has one set of extraction rules, so
        the three differ only in their headers.
    * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints of the functional and scan shift modes
+     - the block's constraints of the functional and scan shift modes; in
+       release 1.1 each is written by make from the frozen file and the
+       new crossing's constraints
    * - ``slice.tcl``, ``slice.txt``, ``slice_check.txt``
      - the slice placement script and its report on the routed database:
        each digit column's bounding box and each scripted register's
@@ -51,8 +56,9 @@ that GDS.
      - the seed-table image that the ring loads at boot and its generator.
        The image is regenerated and compared with the committed one.
    * - ``MANIFEST.txt``
-     - every file's size and SHA-256, the commit, whether the checkout was
-       clean, and the verdict of the sign-off run of that build
+     - the release, every file's size and SHA-256, the commit, whether the
+       checkout was clean, and the verdict of the sign-off run of that
+       build
 
 Releases
 ~~~~~~~~
