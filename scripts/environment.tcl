@@ -17,3 +17,31 @@ proc require {name {kind files}} {
     }
     return $::env($name)
 }
+
+# the routed design at one corner a session (TIMING_CORNER), with its parasitics
+# The SDC counts port budgets from the mean clock arrival, which it measures only on a
+# built tree, and it sets output loads after the parasitics, which the timer takes only
+# from the next read of the SPEF.
+proc load_routed_corner {} {
+    set script [file rootname [file tail [info script]]]
+    set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : ""}]
+    if {$corner ni {SS FF}} {
+        puts stderr "$script: TIMING_CORNER must be SS or FF, not '$corner'"
+        exit 2
+    }
+    define_corners $corner
+    foreach lib [require LIBS_$corner] {
+        read_liberty -corner $corner $lib
+    }
+    foreach lef [require LEFS] {
+        read_lef $lef
+    }
+    read_def [require DESIGN]
+    set spef [require SPEF]
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc [require SDC]
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    return $corner
+}

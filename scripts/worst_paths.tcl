@@ -1,32 +1,7 @@
 source [file join [file dirname [info script]] environment.tcl]
 
-# one corner a session
-set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : ""}]
-if {$corner ni {SS FF}} {
-    puts stderr "worst_paths: TIMING_CORNER must be SS or FF, not '$corner'"
-    exit 2
-}
-define_corners $corner
-foreach lib [require LIBS_$corner] {
-    read_liberty -corner $corner $lib
-}
-
-# layout and parasitics
-foreach lef [require LEFS] {
-    read_lef $lef
-}
-read_def [require DESIGN]
-set spef [require SPEF]
-read_spef $spef
-
-# The SDC counts port budgets from the mean clock arrival, which it measures only on a
-# built tree, and it sets output loads after the parasitics, which the timer takes only
-# from the next read of the SPEF.
-set ::clock_tree_built 1
+set corner [load_routed_corner]
 set sdc [require SDC]
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
 
 # seed SRAMs
 set srams [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x64" *]

@@ -1,19 +1,6 @@
 source [file join [file dirname [info script]] .. .. scripts environment.tcl]
 
-# one corner a session
-set corner [require TIMING_CORNER value]
-define_corners $corner
-foreach lib [require LIBS_$corner] {
-    read_liberty -corner $corner $lib
-}
-foreach lef [require LEFS] {
-    read_lef $lef
-}
-read_def [require DESIGN]
-set ::clock_tree_built 1
-read_sdc [require SDC]
-set_propagated_clock [all_clocks]
-read_spef [require SPEF]
+set corner [load_routed_corner]
 
 # the clock arrival at each new flop and at the register whose clock net it
 # joined, in the SDC's unit (ps)
