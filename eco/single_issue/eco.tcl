@@ -131,7 +131,6 @@ set slot1_n [pin_net [register {u_issue.slot_taken[1]}] QN]
 
 # the ready term is written out once for iss_ready and once for accept; each
 # copy takes the synchronized enable and "not both slots held"
-set both_free {}
 set ready_pins {}
 foreach iterm [$enable_sync getITerms] {
   set inst [$iterm getInst]
@@ -148,7 +147,6 @@ foreach iterm [$enable_sync getITerms] {
       if {[string match OR2* [[$source getMaster] getName]]
           && [lsort [list [pin_net $source A] [pin_net $source B]]] eq [lsort [list $slot0_n $slot1_n]]} {
         lappend ready_pins $iterm
-        set both_free $net
       }
     }
   }
@@ -271,6 +269,17 @@ dict for {name role} $::used {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $role]
 }
 
+# the scan inputs that a flop's output drives
+proc scan_inputs_after {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lmap iterm [$net getITerms] {
+    expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}
+  }]
+}
+
 # scan: each new flop goes into the chain of its own clock after a chain
 # flop that is no synchronizer stage, and the pair stays in order, so that no
 # chain ends on a first stage. The nearest such flop on the new flop's own
@@ -284,17 +293,7 @@ proc chain_predecessor {clock clock_net point} {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* $name] || [string match *stage* $name]} {
       continue
     }
-    set out [$inst findITerm QN]
-    if {[$out getNet] eq "NULL"} {
-      continue
-    }
-    set next {}
-    foreach iterm [[$out getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend next $iterm
-      }
-    }
-    if {[llength $next] != 1 || [clock_root $inst] ne $clock} {
+    if {[llength [scan_inputs_after $inst]] != 1 || [clock_root $inst] ne $clock} {
       continue
     }
     set same [expr {[pin_net $inst CLK] eq $clock_net}]
@@ -307,14 +306,6 @@ proc chain_predecessor {clock clock_net point} {
     error "eco: no chain flop on $clock"
   }
   return $best
-}
-
-proc next_scan_input {inst} {
-  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
-    }
-  }
 }
 
 set ring_clock [clock_root $enable]
@@ -420,11 +411,11 @@ join_pin $status_mux Y $net_status
 join_pin $answer6 D $net_status
 
 # scan stitching
-set ring_next [next_scan_input $ring_previous]
+set ring_next [lindex [scan_inputs_after $ring_previous] 0]
 join_pin $control SI [pin_net $ring_previous QN]
 join_pin $control SE [pin_net $ring_previous SE]
 join_pin [$ring_next getInst] SI $net_ring_n
-set core_next [next_scan_input $core_previous]
+set core_next [lindex [scan_inputs_after $core_previous] 0]
 join_pin $sync0 SI [pin_net $core_previous QN]
 join_pin $sync0 SE [pin_net $core_previous SE]
 join_pin $sync1 SI $net_sync0_n
@@ -450,9 +441,17 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_single_issue_drc.rpt -verbo
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_single_issue_antennas.rpt
 check_placement
 
-# the new crossing, as the constraints of release 1.1 give it
-set_max_delay 1111 -ignore_clock_latency -from [get_cells [$control getName]] -to [get_cells [$sync0 getName]]
-set_false_path -hold -from [get_cells [$control getName]] -to [get_cells [$sync0 getName]]
+# the new crossing, from release 1.1's own constraints, which name the spares
+# and must name the ones taken here
+set channel [open $::env(ECO_CROSSINGS)]
+set crossings [read $channel]
+close $channel
+foreach inst [list $control $sync0] {
+  if {![regexp "\\m[$inst getName]\\M" $crossings]} {
+    error "eco: $::env(ECO_CROSSINGS) does not name [$inst getName]"
+  }
+}
+source $::env(ECO_CROSSINGS)
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -26,7 +26,7 @@ $(SI_TREE_STAMP):
 
 # the ECO on release 1.0's routed database, in a flow variant of its own;
 # the flow's final report and GDS merge then run there
-SI_ECO_KEY := $(call key,$(ECO_KEY) $(SI_NAME),$(SI_SOURCE)/eco.tcl)
+SI_ECO_KEY := $(call key,$(ECO_KEY) $(SI_NAME),$(SI_SOURCE)/eco.tcl $(SI_SOURCE)/crossings.sdc)
 SI_ECO_STAMP := $(STAMPS)/$(SI_NAME)-$(SI_ECO_KEY)
 
 .PHONY: eco-$(SI_NAME)
@@ -36,7 +36,7 @@ $(SI_ECO_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/$(SI_NAME)-*
 	rm -rf $(SI_RESULTS) $(SI_REPORTS) $(FLOW_BUILD)/logs/asap7/ddsu/$(SI_NAME) $(FLOW_BUILD)/objects/asap7/ddsu/$(SI_NAME)
 	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=$(SI_NAME) run RUN_SCRIPT=$(CURDIR)/$(SI_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=6_eco_$(SI_NAME) \
-		ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_INPUT_SDC=$(ECO_RESULTS)/6_final.sdc
+		ECO_INPUT=$(ECO_RESULTS)/6_final.odb ECO_INPUT_SDC=$(ECO_RESULTS)/6_final.sdc ECO_CROSSINGS=$(CURDIR)/$(SI_SOURCE)/crossings.sdc
 	cp $(SI_RESULTS)/6_1_fill.sdc $(SI_RESULTS)/6_final.sdc
 	$(ORFS) $(BACKEND_SETTINGS) FLOW_VARIANT=$(SI_NAME) do-6_report
 	$(ORFS) FLOW_VARIANT=$(SI_NAME) do-gds
