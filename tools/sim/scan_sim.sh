@@ -8,6 +8,7 @@ fi
 netlist=$(realpath "$1")
 output=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
+source "$(dirname "$0")/cell_models.sh"
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 models=$platform/verilog/stdcell
 mkdir -p "$output"
@@ -19,17 +20,8 @@ for file in "$netlist" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$platform/veri
     fi
 done
 
-# the kit models only the R cells, so the L and SL names get renamed copies here
 : > "$output/files.f"
-for file in "$models"/asap7sc7p5t_*.v "$models/empty.v"; do
-    echo "-v $file" >> "$output/files.f"
-    for threshold in L SL; do
-        copy=$output/models/$(basename "$file" .v)_$threshold.v
-        mkdir -p "$output/models"
-        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$threshold/g" "$file" > "$copy"
-        echo "-v $copy" >> "$output/files.f"
-    done
-done
+cell_models "$models" "$output"
 echo "-v $platform/verilog/fakeram_256x64.v" >> "$output/files.f"
 echo "$netlist" >> "$output/files.f"
 echo "$root/tests/scan/scan_tb.sv" >> "$output/files.f"
