@@ -77,16 +77,21 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 # hand-off views, one timing corner a session
 # The timing models are written from constraints without driving cells, which
 # would otherwise count into every arc of the model.
+# $(call timing_views,FLOW_VARIANT,RESULTS,FUNCTIONAL_SDC,VIEWS_DIR)
+define timing_views
+grep -v set_driving_cell $(3) > $(4)/model/func.sdc
+for corner in $(VIEW_CORNERS); do \
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+		VIEW_CORNER=$$corner VIEW_DESIGN=$(2)/6_final.odb \
+		VIEW_SDC=$(4)/model/func.sdc VIEW_DIR=$(4) || exit 1; \
+done
+endef
+
 $(VIEWS_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/views-*
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/model
-	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/model/func.sdc
-	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DESIGN=$(ECO_RESULTS)/6_final.odb \
-			VIEW_SDC=$(VIEWS_DIR)/model/func.sdc VIEW_DIR=$(VIEWS_DIR) || exit 1; \
-	done
+	$(call timing_views,eco,$(ECO_RESULTS),constraints/func.sdc,$(VIEWS_DIR))
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/ddsu.gds
 	touch $@

@@ -74,12 +74,7 @@ $(SI_VIEWS_STAMP): | $(SI_ECO_STAMP)
 	mkdir -p $(SI_VIEWS_DIR)/model
 	$(call si_constraints,func,$(SI_VIEWS_DIR)/func.sdc)
 	$(call si_constraints,shift,$(SI_VIEWS_DIR)/shift.sdc)
-	grep -v set_driving_cell $(SI_VIEWS_DIR)/func.sdc > $(SI_VIEWS_DIR)/model/func.sdc
-	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) FLOW_VARIANT=$(SI_NAME) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DESIGN=$(SI_RESULTS)/6_final.odb \
-			VIEW_SDC=$(SI_VIEWS_DIR)/model/func.sdc VIEW_DIR=$(SI_VIEWS_DIR) || exit 1; \
-	done
+	$(call timing_views,$(SI_NAME),$(SI_RESULTS),$(SI_VIEWS_DIR)/func.sdc,$(SI_VIEWS_DIR))
 	cp $(SI_RESULTS)/6_final.gds $(SI_VIEWS_DIR)/ddsu.gds
 	touch $@
 
