@@ -4,19 +4,12 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import Canvas, band_of, fail, read_def, read_lefs
+from picture import Canvas, band_of, fail, inputs, read_def, read_lefs
 
 SCRIPT = "congestion_picture"
-report_path = globals().get("report")
-def_path = globals().get("def")
-png_path = globals().get("png")
-if not report_path or not def_path or not png_path:
-    fail(SCRIPT, "usage: klayout -zz -r congestion_picture.py -rd report=RPT -rd def=DEF -rd png=PNG [-rd lef_dir=DIR]")
-for path in (report_path, def_path):
-    if not os.path.isfile(path):
-        fail(SCRIPT, "no file at " + path)
-flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-lef_dir = globals().get("lef_dir") or flow_home + "/platforms/asap7/lef"
+report_path, def_path, png_path, lef_dir = inputs(
+    SCRIPT, globals(), "klayout -zz -r congestion_picture.py -rd report=RPT -rd def=DEF -rd png=PNG [-rd lef_dir=DIR]",
+    ("report", "def", "png"), {"report": "file", "def": "file"})
 
 # congested gcells
 # The router's report names no layer ("on Layer -") because overflow is

@@ -4,20 +4,13 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import Canvas, fail, read_def, read_lefs, section
+from picture import Canvas, fail, inputs, read_def, read_lefs, section
 
 SCRIPT = "eco_picture"
-def_path = globals().get("def")
-report_path = globals().get("report")
-png_path = globals().get("png")
+def_path, report_path, png_path, lef_dir = inputs(
+    SCRIPT, globals(), "klayout -zz -r eco_picture.py -rd def=DEF -rd report=ECO_REPORT -rd png=PNG [-rd prefix=NET_PREFIX]",
+    ("def", "report", "png"), {"def": "file", "report": "file"})
 prefix = globals().get("prefix") or "single_issue_"
-if not def_path or not report_path or not png_path:
-    fail(SCRIPT, "usage: klayout -zz -r eco_picture.py -rd def=DEF -rd report=ECO_REPORT -rd png=PNG [-rd prefix=NET_PREFIX]")
-for path in (def_path, report_path):
-    if not os.path.isfile(path):
-        fail(SCRIPT, "no file at " + path)
-flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-lef_dir = globals().get("lef_dir") or flow_home + "/platforms/asap7/lef"
 
 sizes, classes = read_lefs(SCRIPT, lef_dir)
 text, units, die, cells = read_def(SCRIPT, def_path, sizes)

@@ -4,17 +4,12 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import ORIENTS, Canvas, band_of, fail, read_def, read_lefs, section
+from picture import ORIENTS, Canvas, band_of, fail, inputs, read_def, read_lefs, section
 
 SCRIPT = "layout_picture"
-def_path = globals().get("def")
-png_path = globals().get("png")
-if not def_path or not png_path:
-    fail(SCRIPT, "usage: klayout -zz -r layout_picture.py -rd def=DEF -rd png=PNG [-rd lef_dir=DIR]")
-if not os.path.isfile(def_path):
-    fail(SCRIPT, "no DEF at " + def_path)
-flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-lef_dir = globals().get("lef_dir") or flow_home + "/platforms/asap7/lef"
+def_path, png_path, lef_dir = inputs(
+    SCRIPT, globals(), "klayout -zz -r layout_picture.py -rd def=DEF -rd png=PNG [-rd lef_dir=DIR]",
+    ("def", "png"), {"def": "DEF"})
 
 sizes, classes = read_lefs(SCRIPT, lef_dir)
 text, units, die, cells = read_def(SCRIPT, def_path, sizes)

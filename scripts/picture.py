@@ -9,6 +9,21 @@ def fail(script, message):
     sys.exit(1)
 
 
+def inputs(script, given, usage, names, files):
+    """the -rd values a script needs, failing on a missing one or a missing input file
+    (files maps a name to its label in the message), and the LEF folder"""
+    values = [given.get(name) for name in names]
+    if not all(values):
+        fail(script, "usage: " + usage)
+    for name, label in files.items():
+        path = given.get(name)
+        if not os.path.isfile(path):
+            fail(script, "no %s at %s" % (label, path))
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    lef_dir = given.get("lef_dir") or flow_home + "/platforms/asap7/lef"
+    return values + [lef_dir]
+
+
 def read_lefs(script, lef_dir):
     """cell sizes and classes of the standard cells and the SRAM"""
     lef_files = ["asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("L", "R", "SL")]
