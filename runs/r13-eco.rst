@@ -128,7 +128,7 @@ passed, with only the rule classes that stock blocks break.
      - +17.3 ps (``ring_in_data[5]`` to a transfer address flop)
    * - worst setup slack of a new path, SS
      -
-     - +206.0 ps, synchronized single issue into the ready term
+     - +199.8 ps, synchronized single issue into the ready term
    * - worst hold slack of a new path, FF
      -
      - +24.2 ps, ``u_ring.enable`` to ``spare_ring_sdfh_0/SI``
@@ -162,6 +162,13 @@ joined (``make check-single_issue-clock-report``):
    FF spare_ring_sdfh_0        74.8 ps   u_ring.enable$_DFFE_PP_                      74.8 ps   clknet_leaf_4_ring_clk
    FF spare_seed_sdfh_0       140.9 ps   u_ring.u_enable_sync.stage0$_DFF_P_         139.3 ps   clknet_leaf_38_clk
    FF spare_seed_sdfh_1       140.9 ps   u_ring.u_enable_sync.stage1$_DFF_P_         139.7 ps   clknet_leaf_38_clk
+
+The new-path figures first read +206.0 ps of worst setup slack. The
+report had read the constraints before the parasitics, so the port
+budgets of ``iss_ready`` came from mean clock arrivals without wires. It
+now loads the design as the worst-path report does, parasitics first and
+again after the constraints, and gives +199.8 ps (commit 56b3c14). The
+worst new hold path and the clock arrivals did not change.
 
 Own checks
 ----------
