@@ -113,3 +113,16 @@ The four faults and the bench run that caught each:
      - ``test=ring_reset``: status 0x40 after a ring reset
    * - ``single_issue_missing_from_status``
      - ``test=workload``: status 0x01 with single issue set
+
+Run 16: the same after the shared-code commits
+----------------------------------------------
+
+The commits after 30eec45 share code that release 1.1 had written twice
+(the crossing pair in the ECO script, the views recipe, the timing
+reports' loading, the netlist simulations' cell models, the picture
+scripts' inputs). ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+of 72c48f1, this time with nothing started beside it, gave SIGNOFF PASS
+with the release bars for both configurations (29 and 31 checks) and every
+own check in 42 minutes, with the figures above. The ECO's new-path report
+gave +199.8 ps of worst setup slack, the corrected figure of
+``runs/r13-eco.rst``.

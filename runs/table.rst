@@ -171,3 +171,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r15-release.rst
+   * - 16
+     - 72c48f1
+     - make signoff --release after the shared-code commits, clean checkout: PASS for both configurations
+     - +31.6
+     - 0
+     - +17.1, +17.3
+     - as runs 12 and 13
+     - 0, 0
+     - 12,802
+     - r15-release.rst
