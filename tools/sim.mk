@@ -7,8 +7,13 @@ SIM_THREADS ?= 2
 scan-sim:
 	SIM_THREADS=$(SIM_THREADS) tools/sim/scan_sim.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan
 
+FOURSTATE_NETLIST ?=
 fourstate-sim:
+ifeq ($(FOURSTATE_NETLIST),)
 	SIM_THREADS=$(SIM_THREADS) tools/sim/fourstate_sim.sh $(CHECKS_DIR)/fourstate
+else
+	SIM_THREADS=$(SIM_THREADS) tools/sim/fourstate_netlist.sh $(FOURSTATE_NETLIST) $(CHECKS_DIR)/fourstate
+endif
 
 # unit tests, each in a folder of its own
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -27,7 +27,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # vt policy: leakage weighs SLVT down so it stays on late paths only
-set_layout_estimate -figures {leak_price 0.12}
+set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.12}]
+set_layout_estimate -figures [list leak_price $leak_price]
 
 # registers stay as written, for the RTL check and the slice and scan scripts
 set_register_policy keep
@@ -35,13 +36,15 @@ set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
 read_rtl -top ddsu -parameter DIGITS_PER_PASS=$digits [lsort [glob rtl/*.v]]
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/flow.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates are instantiated by the wrapper and stay even where always enabled
 set gates [get_cells -quiet -hierarchical *.u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort medium
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}]
+synthesize -effort $effort
 report_results > $output_dir/results.txt
 report_cell_usage -flat > $output_dir/cells.txt
 report_estimate > $output_dir/estimate.txt

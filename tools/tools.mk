@@ -5,17 +5,24 @@ export FLOW_HOME
 SYNTH_EXE := $(shell command -v gatesyn)
 PNR_EXE := $(shell command -v laypnr)
 STA_EXE := $(shell command -v openroad)
+PNR_THREADS ?= 8
 
 # synthesis: the netlist and reports go to $(SYNTH_DIR)
 SYNTH_NETLIST = $(SYNTH_DIR)/ddsu.v
+# a grade synthesizes its own copy of the sources (SYNTH_TREE) with its own settings
+SYNTH_SETTINGS ?=
+ifeq ($(SYNTH_TREE),)
 SYNTH_CMD = $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(DIGITS_PER_PASS) > $(SYNTH_DIR)/synth.log 2>&1
+else
+SYNTH_CMD = cd $(SYNTH_TREE) && env SYNTH_SDC=$(FLOW_SDC) $(SYNTH_SETTINGS) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl $(SYNTH_DIR) $(DIGITS_PER_PASS) > $(SYNTH_DIR)/synth.log 2>&1
+endif
 
 # the stock flow on the synthesized netlist, with the project's hooks from flow/config.mk; its
 # stages run one at a time even under make -j, since each reads the one before
 ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	SKIP_REPORT_METRICS=1
 
@@ -24,7 +31,7 @@ WRITE_DEF = $(PNR_EXE) -exit tools/write_def.tcl
 
 # checks and reports on a saved stage
 FLOW_CHECKS = $(PNR_EXE) -exit flow/checks.tcl
-FLOW_REPORT = $(PNR_EXE) -threads 8 -exit flow/report.tcl
+FLOW_REPORT = $(PNR_EXE) -threads $(PNR_THREADS) -exit flow/report.tcl
 ON_DB = $(PNR_EXE) -exit tools/run_on_db.tcl
 
 # the tree builder spends skew on timing unless it is bounded
