@@ -72,7 +72,7 @@ Releases
    * - 1.0
      - ``make handoff-1.0`` into ``build/handoff-1.0/``, from release
        1.0's routed database, which every later checkout still rebuilds;
-       first built on commit a20adc4 (tag v1.0)
+       first built on commit a20adc4
    * - 1.1
      - ``make handoff`` into ``build/handoff/``, from the routed database
        of the release 1.1 ECO, which is release 1.0's database with the
