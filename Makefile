@@ -1,5 +1,18 @@
 DIGITS_PER_PASS ?= 6
-FLOW_NAME := $(if $(filter 6,$(DIGITS_PER_PASS)),flow,flow-k$(DIGITS_PER_PASS))
+
+# a speed grade builds from its own sources and settings in a folder of its own;
+# without GRADE every setting below is release 1.0's
+GRADE ?=
+ifneq ($(GRADE),)
+include grade/$(GRADE)/settings.mk
+endif
+FLOW_NAME ?= $(if $(filter 6,$(DIGITS_PER_PASS)),flow,flow-k$(DIGITS_PER_PASS))
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
+FLOW_SDC ?= constraints/flow.sdc
+CROSSINGS_SDC_FILE ?= constraints/crossings.sdc
+SIGNOFF_CONFIG ?= signoff/ddsu.toml
+SIGNOFF_NAME ?= ddsu
 FLOW_BUILD := $(CURDIR)/build/$(FLOW_NAME)
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results/asap7/ddsu/base
@@ -13,8 +26,9 @@ include tools/copy.mk
 # each stage is keyed on the content of its inputs and of the stage before, never on dates
 RTL := $(sort $(wildcard rtl/*.v))
 key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call key,$(DIGITS_PER_PASS),$(RTL) constraints/flow.sdc constraints/crossings.sdc tools/synth.tcl tools/tools.mk)
-FLOOR_KEY := $(call key,$(SYNTH_KEY),flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl tools/write_def.tcl)
+SYNTH_INPUTS ?= $(RTL) $(FLOW_SDC) $(CROSSINGS_SDC_FILE) tools/synth.tcl tools/tools.mk
+SYNTH_KEY := $(call key,$(DIGITS_PER_PASS) $(SYNTH_SETTINGS),$(SYNTH_INPUTS))
+FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_CONFIG_FILES) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl tools/write_def.tcl)
 GLOBAL_KEY := $(call key,$(FLOOR_KEY),flow/slice.tcl flow/checks.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_KEY),flow/report.tcl tools/run_on_db.tcl)
 
@@ -57,7 +71,7 @@ $(GLOBAL_STAMP): | $(FLOOR_STAMP)
 	rm -f $(STAMPS)/global-* $(STAMPS)/place-*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	DEF_INPUT=$(RESULTS)/3_3_place_gp.odb DEF_OUTPUT=$(RESULTS)/3_3_place_gp.def $(WRITE_DEF)
-	FLOW_GRID_ONLY=1 FLOW_STAGE_DB=$(RESULTS)/3_3_place_gp.odb FLOW_SDC=constraints/flow.sdc \
+	FLOW_GRID_ONLY=1 FLOW_STAGE_DB=$(RESULTS)/3_3_place_gp.odb FLOW_SDC=$(FLOW_SDC) \
 		FLOW_REPORT=$(REPORTS)/3_3_checks.txt $(FLOW_CHECKS)
 	touch $@
 
@@ -65,18 +79,18 @@ $(PLACE_STAMP): | $(GLOBAL_STAMP)
 	rm -f $(STAMPS)/place-*
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	DEF_INPUT=$(RESULTS)/3_place.odb DEF_OUTPUT=$(RESULTS)/3_place.def $(WRITE_DEF)
-	FLOW_STAGE_DB=$(RESULTS)/3_place.odb FLOW_SDC=constraints/flow.sdc \
+	FLOW_STAGE_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) \
 		FLOW_REPORT=$(REPORTS)/3_place_checks.txt $(FLOW_CHECKS)
 	$(call slice_report,$(RESULTS)/3_place.odb,$(REPORTS))
 	python3 scripts/slvt_share.py $(RESULTS)/3_place.def
-	FLOW_ROUTE=1 FLOW_STAGE_DB=$(RESULTS)/3_place.odb FLOW_SDC=constraints/flow.sdc $(FLOW_REPORT) > $(REPORTS)/3_place_timing.txt 2>&1
+	FLOW_ROUTE=1 FLOW_STAGE_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) $(FLOW_REPORT) > $(REPORTS)/3_place_timing.txt 2>&1
 	touch $@
 
 check-floorplan: $(PLACE_STAMP)
 	$(FLOOR_CHECK) --def $(RESULTS)/3_place.def
 
 early: $(PLACE_STAMP)
-	signoff run signoff/ddsu.toml --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/so_early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/so_early
 
 # CI: the flow's own checks run after global placement; the floorplan check waits for detailed
 # placement, because global placement leaves some cells in the SRAMs' halos
@@ -102,15 +116,39 @@ function-check:
 function-check-single_issue: eco-tree
 	signoff run signoff/ddsu_single_issue.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function-single_issue
 
-# the test command: the function checks of both releases run beside the flow through placement
+# the test command: the function checks of both releases and of the grade run beside
+# the flows through placement
 ci:
 	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory -j 3 function-check function-check-single_issue ci-flow
-	$(MAKE) --no-print-directory equiv early
+	$(MAKE) --no-print-directory -j 5 function-check function-check-single_issue function-check-1ghz ci-flow grade-1ghz-ci-flow
+	$(MAKE) --no-print-directory equiv early grade-1ghz-early
 
 
 include flow/backend.mk
 include tools/equiv.mk
 include tools/sim.mk
 include eco/single_issue/rules.mk
+include grade/1ghz/rules.mk
 include flow/handoff.mk
+
+# every configuration, one whole sign-off run at a time. Releases 1.0 and 1.1
+# must also rebuild their hand-off sets exactly as run 15 released them; the
+# 1.1 GDS carries its dates, so its routed DEF is compared instead. Any
+# failure fails the target.
+RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
+SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
+TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: signoff
+signoff:
+	rm -f $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-base || echo "release 1.0" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) handoff-1.0 && python3 scripts/release_sums.py runs/r15-manifest-1.0.txt build/handoff-1.0 \
+		|| echo "release 1.0: hand-off set differs from run 15" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-$(SI_NAME) || echo "release 1.1" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) handoff && python3 scripts/release_sums.py runs/r15-manifest-1.1.txt build/handoff \
+		--through ddsu.gds=$(SI_RESULTS)/6_final.def:$(RELEASE_1_1_DEF_SHA256) \
+		|| echo "release 1.1: hand-off set differs from run 15" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-1ghz || echo "grade 1ghz" >> $(SIGNOFF_FAILURES)
+	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
+

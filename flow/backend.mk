@@ -26,7 +26,9 @@ CTS_KEY := $(call key,$(PLACE_KEY) $(BACKEND_SETTINGS),flow/cts.tcl flow/spares.
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl)
 FINAL_KEY := $(call key,$(ROUTE_KEY) final,/dev/null)
 ECO_KEY := $(call key,$(FINAL_KEY) $(ECO_SPEF) $(ECO_TOOL_ARGS),flow/eco.tcl $(filter-out slow fast,$(ECO_SPEF)))
-VIEWS_KEY := $(call key,$(ECO_KEY) $(VIEW_CORNERS),flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+VIEWS_KEY := $(call key,$(ECO_KEY) $(VIEW_CORNERS),flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 CTS_STAMP := $(STAMPS)/cts-$(CTS_KEY)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_KEY)
@@ -87,12 +89,21 @@ for corner in $(VIEW_CORNERS); do \
 done
 endef
 
+# the hand-off constraints; a grade's are written as one file each, with the
+# crossings that they source
+ifeq ($(GRADE),)
+view_sdc = cp $(1) $(2)
+else
+view_sdc = { echo "\# written by make from $(1) and $(CROSSINGS_SDC_FILE)"; sed '/^source .*crossings\.sdc/d' $(1); cat $(CROSSINGS_SDC_FILE); } > $(2)
+endif
+
 $(VIEWS_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/views-*
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/model
-	$(call timing_views,eco,$(ECO_RESULTS),constraints/func.sdc,$(VIEWS_DIR))
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	$(call timing_views,eco,$(ECO_RESULTS),$(FUNC_SDC),$(VIEWS_DIR))
+	$(call view_sdc,$(FUNC_SDC),$(VIEWS_DIR)/func.sdc)
+	$(call view_sdc,$(SHIFT_SDC),$(VIEWS_DIR)/shift.sdc)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/ddsu.gds
 	touch $@
 
@@ -105,7 +116,7 @@ SIGNOFF_ARGS ?=
 
 signoff-base: $(VIEWS_STAMP)
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/ddsu.toml $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix check-,$(OWN_CHECKS)) || echo "own checks" >> $(SIGNOFF_FAILED)
 	if [ -f $(SIGNOFF_FAILED) ]; then cat $(SIGNOFF_FAILED); exit 1; fi
 
@@ -117,7 +128,7 @@ PLATFORM_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
 # a script in static timing on the routed design, with the flow's libraries and LEFs
 STA_RUN = $(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run \
 	'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-	DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/constraints/func.sdc
+	DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/$(FUNC_SDC)
 
 check-clock-report: | $(ECO_STAMP)
 	test -f scripts/clock_report.tcl
@@ -141,7 +152,7 @@ check-slice: | $(ECO_STAMP)
 
 # the worst paths of the functional mode and of each SRAM, one corner a session,
 # on the parasitics that the sign-off command extracted
-SIGNOFF_PARASITICS := build/signoff/ddsu/parasitics
+SIGNOFF_PARASITICS := build/signoff/$(SIGNOFF_NAME)/parasitics
 .PHONY: report-paths
 report-paths: | $(ECO_STAMP)
 	mkdir -p $(ECO_REPORTS)
@@ -154,14 +165,19 @@ report-paths: | $(ECO_STAMP)
 	cat $(ECO_REPORTS)/worst_paths_SS.txt $(ECO_REPORTS)/worst_paths_FF.txt
 
 # the README's layout picture, from the routed DEF with the wiring hidden
+LAYOUT_PICTURE ?= runs/layout.png
 .PHONY: picture
 picture: | $(ECO_STAMP)
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def -rd png=runs/layout.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def -rd png=$(LAYOUT_PICTURE)
+
+# the four-state run takes the RTL unless FOURSTATE_NETLIST names a netlist
+CHECKS_DIR ?= build/checks
+FOURSTATE_NETLIST ?=
 
 check-scan-sim: | $(ECO_STAMP)
 	test -f tools/sim.mk
-	$(MAKE) --no-print-directory -f tools/sim.mk scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory -f tools/sim.mk scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v CHECKS_DIR=$(CHECKS_DIR)
 
 check-fourstate-sim:
 	test -f tools/sim.mk
-	$(MAKE) --no-print-directory -f tools/sim.mk fourstate-sim
+	$(MAKE) --no-print-directory -f tools/sim.mk fourstate-sim CHECKS_DIR=$(CHECKS_DIR) FOURSTATE_NETLIST=$(FOURSTATE_NETLIST)

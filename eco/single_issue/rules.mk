@@ -84,20 +84,13 @@ SI_OWN_CHECKS := clock-report slvt-share outline slice scan-sim fourstate-sim
 SI_FAILED := $(CURDIR)/$(SI_BUILD)/signoff_failed.txt
 SI_CHECKS := $(SI_BUILD)/checks
 
-.PHONY: signoff signoff-$(SI_NAME) $(addprefix check-$(SI_NAME)-,$(SI_OWN_CHECKS))
+.PHONY: signoff-$(SI_NAME) $(addprefix check-$(SI_NAME)-,$(SI_OWN_CHECKS))
 
 signoff-$(SI_NAME): $(SI_VIEWS_STAMP) $(SI_SYNTH_STAMP) $(SI_TREE_STAMP) | $(VIEWS_STAMP)
 	rm -f $(SI_FAILED)
 	signoff run $(SI_CONFIG) $(SIGNOFF_ARGS) || echo "signoff run of $(SI_CONFIG)" >> $(SI_FAILED)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(addprefix check-$(SI_NAME)-,$(SI_OWN_CHECKS)) || echo "own checks of release 1.1" >> $(SI_FAILED)
 	if [ -f $(SI_FAILED) ]; then cat $(SI_FAILED); exit 1; fi
-
-# both releases, one whole sign-off run at a time; any failure fails the target
-signoff:
-	rm -f $(CURDIR)/build/signoff_failed.txt
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-base || echo "release 1.0" >> $(CURDIR)/build/signoff_failed.txt
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-$(SI_NAME) || echo "release 1.1" >> $(CURDIR)/build/signoff_failed.txt
-	if [ -f $(CURDIR)/build/signoff_failed.txt ]; then echo "sign-off failed:"; cat $(CURDIR)/build/signoff_failed.txt; exit 1; fi
 
 # the clock report of the core clock, then the new flops' clock arrivals on
 # both clocks beside those of the registers they extend, one corner a session
