@@ -7,7 +7,8 @@ updated once per rising edge from the values of the cycle before it. Cycle e
 is the cycle that starts at edge e. An operation accepted at edge A has
 unp_valid in cycle A + 2 and seed_valid in cycle A + 5. The pack unit raises
 res_valid three cycles after the cycle in which rnd_valid and rnd_ready are
-both high; rnd_ready and res_ready are held high here.
+both high. rnd_ready follows a given function of the cycle, high by default,
+and res_ready is held high.
 """
 
 import argparse
@@ -51,10 +52,12 @@ class Timing:
 
 
 class Schedule:
-    def __init__(self, k, requests):
-        """requests: list of (sqrt, earliest offer cycle), offered in order."""
+    def __init__(self, k, requests, rnd_ready=None):
+        """requests: list of (sqrt, earliest offer cycle), offered in order;
+        rnd_ready: cycle -> bool, the pack unit's ready in that cycle."""
         self.t = Timing(k)
         self.requests = requests
+        self.rnd_ready = rnd_ready if rnd_ready is not None else (lambda cycle: True)
         self.accepted = [None] * len(requests)
         self.result = [None] * len(requests)
         self.next_request = 0
@@ -138,8 +141,9 @@ class Schedule:
         resolve = self.loop if (self.loop is not None and self.loop[2]) else None
 
         # remainder unit
-        record_taken = self.rnd is not None
-        b_advance = self.b is not None
+        ready = self.rnd_ready(c)
+        record_taken = self.rnd is not None and ready
+        b_advance = self.b is not None and (self.rnd is None or ready)
         a_advance = self.a is not None and (self.b is None or b_advance)
         back_grant = self.select is not None and self.select[3] and self.select[1] == BACK
         back_last = self.loop is not None and self.loop[1] == BACK and self.loop[2]
@@ -194,9 +198,10 @@ class Schedule:
             self.b = old_a
         elif b_advance:
             self.b = None
+        if record_taken:
+            self.result[self.rnd] = c + PACK_DELAY
         if b_advance:
             self.rnd = old_b
-            self.result[old_b] = e + PACK_DELAY
         elif record_taken:
             self.rnd = None
         self.record_count += (1 if back_grant else 0) - (1 if record_taken else 0)
