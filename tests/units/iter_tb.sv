@@ -103,10 +103,12 @@ module iter_tb;
     reg  [63:0]  table_words [0:1023];
     reg  [255:0] expected [0:63];
     reg  [31:0]  accepted_cycle [0:63];
+    integer      accepted_index [0:63];
     reg  [63:0]  in_flight;
     integer      total;
     integer      next_vector;
     integer      results;
+    integer      quotients;
     integer      errors;
     integer      cycle;
     integer      stall_percent;
@@ -127,6 +129,9 @@ module iter_tb;
     reg  [255:0] vector_pipe [0:4];
     reg  [1023:0] vector_file;
     reg  [1023:0] table_file;
+    reg  [1023:0] timing_file;
+    integer      timing = 0;
+    integer      quotient_check;
 
     function [9:0] bcd_index;
         input [11:0] digits;
@@ -147,6 +152,14 @@ module iter_tb;
         if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
         if (!$value$plusargs("gap=%d", gap)) gap = 0;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("quotients=%d", quotient_check)) quotient_check = 0;
+        if ($value$plusargs("timing=%s", timing_file)) begin
+            timing = $fopen(timing_file, "w");
+            if (timing == 0) begin
+                $error("cannot write %0s", timing_file);
+                $finish;
+            end
+        end
         for (total = 0; total < COUNT; total = total + 1) vectors[total] = {256{1'b1}};
         $readmemh(vector_file, vectors);
         $readmemh(table_file, table_words);
@@ -189,6 +202,7 @@ module iter_tb;
             if (accept) begin
                 expected[next_vector % 64] <= current;
                 accepted_cycle[next_vector % 64] <= cycle;
+                accepted_index[next_vector % 64] <= next_vector;
                 in_flight[next_vector % 64] <= 1'b1;
                 next_vector <= next_vector + 1;
             end
@@ -253,11 +267,52 @@ module iter_tb;
         end
     end
 
+    // q as the model rounds N3: T, or T + 1 where the remainder is negative
+    function automatic [71:0] expected_quotient(input [255:0] v);
+        reg [71:0] q;
+        reg        carry;
+        q = {4'd0, v[75:8]};
+        carry = (v[3:0] == 4'd2);
+        for (int i = 0; i < 18; i++) begin
+            if (carry && q[4*i +: 4] == 4'd9) begin
+                q[4*i +: 4] = 4'd0;
+            end else if (carry) begin
+                q[4*i +: 4] = q[4*i +: 4] + 4'd1;
+                carry = 1'b0;
+            end
+        end
+        return q;
+    endfunction
+
+    always @(posedge clk) begin
+        if (core_reset_n && back_valid && back_last && quotient_check != 0) begin
+            if (back_quotient !== expected_quotient(expected[back_tag])) begin
+                $error("tag %0d sqrt %0d num %h den %h: q %h, expected %h",
+                       back_tag, expected[back_tag][252], expected[back_tag][235:156], expected[back_tag][155:76],
+                       back_quotient, expected_quotient(expected[back_tag]));
+                errors = errors + 1;
+            end
+            quotients = quotients + 1;
+        end
+    end
+
+    // timing trace for the cycle model: rnd_ready of every cycle from the release
+    // of the reset, and the acceptance and take edges of every operation
+    always @(posedge clk) begin
+        if (timing != 0 && core_reset_n) begin
+            if (rnd_valid && rnd_ready) begin
+                $fwrite(timing, "result %0d %0d %0d\n", accepted_index[rnd_tag], accepted_cycle[rnd_tag], cycle);
+            end
+            $fwrite(timing, "ready %0d %0d\n", cycle - 1, rnd_ready);
+        end
+    end
+
     always @(posedge clk) cycle <= cycle + 1;
 
     initial begin
         cycle = 0;
         results = 0;
+        quotients = 0;
         errors = 0;
         sqrt_count = 0;
         class_count[0] = 0;
@@ -269,14 +324,15 @@ module iter_tb;
         core_reset_n <= 1'b1;
         wait (total > 0 && results == total);
         repeat (20) @(posedge clk);
-        $display("iter_tb: %0d results, %0d square roots, exact %0d, q kept %0d, q - 1 %0d, errors %0d",
-                 results, sqrt_count, class_count[0], class_count[1], class_count[2], errors);
+        $display("iter_tb: %0d results, %0d square roots, exact %0d, q kept %0d, q - 1 %0d, q checked %0d, errors %0d",
+                 results, sqrt_count, class_count[0], class_count[1], class_count[2], quotients, errors);
         $display("iter_tb: last divide latency %0d, last square root latency %0d cycles to res_valid",
                  latency_divide, latency_sqrt);
         hundredths = ((last_result - first_result) * 200 + results - 1) / (2 * (results - 1));
         $display("iter_tb: mean interval %0d.%02d cycles over %0d results",
                  hundredths / 100, hundredths % 100, results);
-        if (errors != 0 || class_count[0] == 0 || class_count[1] == 0 || class_count[2] == 0) begin
+        if (timing != 0) $fclose(timing);
+        if (errors != 0 || (quotient_check != 0 && quotients != results) || class_count[0] == 0 || class_count[1] == 0 || class_count[2] == 0) begin
             $error("iter_tb FAILED");
         end else begin
             $display("iter_tb PASSED");
