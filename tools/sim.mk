@@ -20,20 +20,35 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 UNIT_DIR := $(CHECKS_DIR)/units
 UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-.PHONY: unit-tests unit-iter unit-mul unit-edge unit-ring unit-reset
-unit-tests: unit-iter unit-mul unit-edge unit-ring unit-reset
+.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-ring unit-reset
+unit-tests: unit-iter unit-mul unit-rem unit-edge unit-ring unit-reset
+
+# the mixed vectors under back-pressure, timed against the cycle model, then the
+# directed vectors with q checked against the datapath model
+ITER_FILES = tests/units/iter_tb.sv rtl/ddsu_iter.v rtl/ddsu_mul.v rtl/ddsu_rem.v rtl/ddsu_clock_gate.v $(KIT_CELLS)
 
 unit-iter:
 	mkdir -p $(UNIT_DIR)/iter
-	$(UNIT_SIM) tests/units/iter_tb.sv rtl/ddsu_iter.v rtl/ddsu_mul.v rtl/ddsu_rem.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
-		--top iter_tb -G K=$(DIGITS_PER_PASS) +stall=40 > $(UNIT_DIR)/iter/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/iter/sim.log; exit 1; }
+	$(UNIT_SIM) $(ITER_FILES) --top iter_tb -G K=$(DIGITS_PER_PASS) +stall=40 +timing=$(UNIT_DIR)/iter/timing.txt \
+		> $(UNIT_DIR)/iter/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/iter/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/iter/sim.log
+	python3 tests/units/iter_timing.py -k $(DIGITS_PER_PASS) --vectors tests/units/iter_vectors.hex --trace $(UNIT_DIR)/iter/timing.txt
+	python3 tests/units/iter_directed.py -k $(DIGITS_PER_PASS) --out $(UNIT_DIR)/iter/directed.hex
+	$(UNIT_SIM) $(ITER_FILES) --top iter_tb -G K=$(DIGITS_PER_PASS) +vectors=$(UNIT_DIR)/iter/directed.hex +quotients=1 \
+		> $(UNIT_DIR)/iter/directed.log 2>&1 || { tail -20 $(UNIT_DIR)/iter/directed.log; exit 1; }
+	tail -4 $(UNIT_DIR)/iter/directed.log
 
 unit-mul:
 	mkdir -p $(UNIT_DIR)/mul
 	$(UNIT_SIM) tests/units/mul_tb.sv rtl/ddsu_mul.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
 		--top mul_tb -G K=$(DIGITS_PER_PASS) > $(UNIT_DIR)/mul/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/mul/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/mul/sim.log
+
+unit-rem:
+	mkdir -p $(UNIT_DIR)/rem
+	$(UNIT_SIM) tests/units/rem_tb.sv rtl/ddsu_rem.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
+		--top rem_tb -G K=$(DIGITS_PER_PASS) > $(UNIT_DIR)/rem/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/rem/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/rem/sim.log
 
 unit-edge:
 	mkdir -p $(UNIT_DIR)/edge
