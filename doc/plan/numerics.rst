@@ -300,6 +300,33 @@ neither stage holds the whole 17-digit borrow chain.
 ``q = 10.0`` is only possible with R < 0, so ``rnd_coeff`` always holds 17
 digits and the top digit of ``q`` is never needed after stage a.
 
+``tests/units/rem_tb.sv`` (``make unit-rem``) drives one ``ddsu_rem`` with
+the grant, pass and record timing of the iteration unit, granting only
+while ``back_allowed`` is high. Each of its 6,000 records takes a random
+``q``, half of them with up to 16 trailing zeros, a remainder below, at or
+above zero with a magnitude up to 1e19 - 1, and a low product that gives that
+remainder, split into passes with a random carry of 0 to 3 into each of
+digits 1 to ``k - 1``. The multiplier never drops a carry above 2 (a
+dropped column adds at most 9 + 7 + 9 + 3), but the bench checks the whole
+range that the two carry bits can hold. ``rnd_coeff``,
+``rnd_sticky`` and the carried fields are compared with the table above,
+under ``rnd_ready`` low in 30%, 0% and 70% of cycles, and a record must
+not change while it waits. The bench fails unless every digit and carry
+pair reached every pass position whose carry lands in the low 20 digits,
+and ``q - 1`` borrowed into each of the five upper groups. It fails on
+copies of ``ddsu_rem`` that never borrow into group 5 (155 records) or take
+``at_least_7`` as 1 in the carry rule of digit 5 (900 records).
+
+The iteration unit test (``make unit-iter``) also runs eleven directed
+divides from ``tests/units/iter_directed.py``, with ``q`` checked on the
+multiply-back against the model's ``q``: five whose ``q - 1`` borrows
+through 3, 6, 9, 12 and 15 trailing zeros, and five by 1.000122, whose
+``D0`` has digits 0 to 7 at zero and digit 8 at 4, with N3 one or two units
+of 1e-18 below the rounding point of ``q``. A copy of ``ddsu_iter`` that
+reads digit 8 without its bit 2 in the complement's zero chain adds 1e-10
+to F1. The iteration absorbs that, so ``T`` stays exact, but ``q`` of all
+five divides by 1.000122 comes out one too high and the run fails.
+
 Column registers
 ~~~~~~~~~~~~~~~~
 

@@ -200,3 +200,13 @@ root. The simulator gave the same figures for every ``k``:
 Under back-pressure (``rnd_ready`` low 40% or 60% of cycles) the mean
 interval of the mixed traffic did not change, because the remainder
 stages and the slot release absorb the stalls.
+
+The model also takes ``rnd_ready`` as a function of the cycle. ``make
+unit-iter`` writes the testbench's ``rnd_ready`` of every cycle and the
+acceptance and result cycles of every operation while it runs the 3,000
+mixed operations with ``rnd_ready`` low in 40% of cycles, and
+``tests/units/iter_timing.py`` replays the model with the same
+``rnd_ready``. It fails unless every operation is accepted and gives
+``res_valid`` in exactly the cycles of the model. A copy of ``ddsu_iter``
+whose arbitration always prefers slot 0 differs in 2,875 operations, and one
+that holds every multiply of slot 1 for ``back_allowed`` differs in 2,492.
