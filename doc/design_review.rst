@@ -248,3 +248,69 @@ those of its configuration, ``signoff/ddsu_single_issue.toml``.
        ``runs/signoff.csv`` keys its rows by configuration name, so the
        two configurations keep separate build folders and records.
      - sign-off check ``lock``
+   * - G1
+     - The grade synthesizes release 1.1's patched RTL, in which the
+       single-issue bit is the register ``u_ring.single_issue`` and enters
+       bit 1 of ``u_ring.u_enable_sync.stage0``. Release 1.0's crossing
+       pair starts from ``u_ring.enable`` only, and release 1.1's pair
+       names spare flops that the grade places again unused, so the real
+       path is timed edge to edge. With FF arrivals of about 75 ps at
+       launch and 141 ps at capture it misses hold, and the reused pair
+       matches no path, which fails ``exceptions``.
+     - high
+     - ``grade/1ghz/crossings.sdc`` bounds ``u_ring.single_issue`` to
+       ``u_ring.u_enable_sync.stage0*`` by a maximum delay of one core
+       period (1.000 ns) without clock latency and drops its hold check,
+       in both modes. The grade's ``[[crossing]]`` entry names
+       ``u_ring.single_issue``, and the ECO's file and entry are not
+       reused.
+     - sign-off checks ``crossings``, ``constrained``, ``exceptions`` and
+       ``slack`` (hold at FF) on ``ddsu_1ghz``
+   * - G2
+     - The grade changes a script that release 1.0 also runs, and release
+       1.0's worst setup slack moves from +31.6 to +12.0 ps and its cells
+       from 25,092 to 25,492. Every limit passes, the record check passes
+       (both moves are within 2% of the period), and release 1.1's frozen
+       check compares the ECO with the changed base, so both releases
+       read as signed off while their netlist, SPEF and GDS differ from
+       what was handed over.
+     - high
+     - Every shared setting is a make variable whose default is release
+       1.0's, and ``make signoff`` builds the hand-off sets of releases
+       1.0 and 1.1 after their sign-off runs and compares them with run
+       15's manifests (``scripts/release_sums.py``). The 1.1 GDS carries
+       its dates, so its routed DEF is compared with run 15's instead.
+       Any difference fails ``make signoff``.
+     - ``make signoff``; ``scripts/release_sums.py`` failed on a set
+       whose ``func.sdc`` had one added line, and on a wrong DEF
+   * - G3
+     - Under ``--release`` nothing may be open, so while the grade is open
+       the release run fails although releases 1.0 and 1.1 pass. Without
+       it all three configurations read one ``tb/pending``, and a row
+       keyed ``ddsu*:slack:*`` would also let a regression of either
+       release pass as open.
+     - medium
+     - The grade's run takes ``--release`` only through
+       ``GRADE_SIGNOFF_ARGS``, once it passes, and may end open on its
+       listed rows while releases 1.0 and 1.1 keep their release runs.
+       Every row of the grade is keyed ``ddsu_1ghz``.
+     - ``make signoff``
+   * - G4
+     - The core stays 136.080 x 90.450 um and the outline check holds the
+       starting utilization to 54% within one point. Release 1.0 measured
+       54.14% and the SRAMs take 2,809 um2, so 55.0% leaves about 3,960
+       um2 of standard cells, 106 um2 more than release 1.0. Synthesis at
+       1.000 ns that grows the area by more fails the outline check.
+     - medium
+     - Synthesis has an area budget of about 3,960 um2 of standard cells
+       after the scan swap. The rest of the speed comes from threshold
+       swaps, which keep each cell's footprint, and from repair after
+       placement, which the outline check does not count.
+     - ``make grade-1ghz-check-outline``
+   * - G5
+     - The plan quoted the SRAM paths' margin of +392 ps at 1.111 ns beside
+       figures moved to 1.000 ns.
+     - low
+     - Corrected to about +282 ps at 1.000 ns, an estimate on the
+       typical-only SRAM view.
+     - none needed

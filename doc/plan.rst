@@ -500,3 +500,187 @@ which the ECO's functional and shift constraints source after the frozen
 ones. It repeats the enable crossing's pair, a maximum delay of one core
 period without clock latency and no hold check, for the spare flops, whose
 names the frozen constraints do not match (design review E4).
+
+1.0 GHz grade
+-------------
+
+Release 1.2 is a second speed grade of release 1.1: the same function,
+implemented again from synthesis to GDS at 1.000 ns, in release 1.0's die
+and core and with the same pins, so that the parent can place either grade
+in the same site. The RTL and the testbench are release 1.1's patched copy,
+and every cycle figure is release 1.1's (a lone divide in 39 cycles, the
+loaded interval 18.45 cycles and 34 cycles in single issue), each 10% shorter
+in ns. The grade's limits are ``signoff/ddsu_1ghz.limits.toml``.
+
+Budgets
+~~~~~~~
+
+Only the core clock changes. ``clk`` is 1.000 ns with the same 33 ps of setup
+and 8 ps of hold uncertainty and 5% of derate; ``ring_clk`` (5 ns) and the
+10 ns shift clocks are unchanged. The parent keeps its delays in ns, so the
+port paths lose the whole 111 ps, counted from the mean clock arrival as in
+release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path
+     - 1.111 ns
+     - 1.000 ns
+     - basis
+   * - issue input to its first register
+     - 638 ps
+     - 527 ps
+     - period - 440 - 33
+   * - result output from its last register
+     - 518 ps
+     - 407 ps
+     - period - 560 - 33
+   * - ring ports
+     - 2250 ps
+     - 2250 ps
+     - ``ring_clk`` unchanged
+   * - each ring-to-core and core-to-ring crossing, and each reset pin
+     - 1111 ps
+     - 1000 ps
+     - one core period, clock latency ignored
+   * - clock insertion, skew, port-register offset
+     - 350, 80, 30 ps
+     - 350, 80, 30 ps
+     - the tree's own budget of 250, 30 and 30 ps stands
+   * - hold at FF, kept by repair
+     - 20 ps
+     - 20 ps
+     - as Clocking, Budgets
+
+The grade's constraints are in ``grade/1ghz``: ``func.sdc``, ``shift.sdc``
+and ``flow.sdc`` as in release 1.0 with the new period and bounds, and
+``crossings.sdc``, which adds the single-issue crossing. In release 1.1's
+patched RTL the bit is the register ``u_ring.single_issue``, which enters bit
+1 of ``u_ring.u_enable_sync``, so the pair names those registers with a
+maximum delay of 1.000 ns and no hold check (design review G1).
+
+Gap by path class
+~~~~~~~~~~~~~~~~~
+
+Moved to 1.000 ns with nothing else changed, release 1.0's worst paths by
+part (run 11) would miss as follows. The SRAM figures rest on the
+typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - class
+     - run 11 at 1.111 ns
+     - at 1.000 ns
+   * - multiplier multiple stage (denominator)
+     - +31.6 ps
+     - -79.4 ps
+   * - select fan-out
+     - +32.7 ps
+     - -78.3 ps
+   * - numerator multiplier
+     - +36.9 ps
+     - -74.1 ps
+   * - next factor
+     - +65.7 ps
+     - -45.3 ps
+   * - accumulate loop
+     - +67.3 ps
+     - -43.7 ps
+   * - remainder
+     - +176 ps
+     - +65 ps
+   * - rounding into pack
+     - +177.7 ps
+     - +66.7 ps
+   * - seed read (estimate)
+     - +393 ps
+     - +282 ps
+
+The first three classes are the digit columns' multiple stage: 21 to 24
+cells inside one column band, four of them inverters and none a buffer, so
+their wires are short and the cells decide. Release 1.0 was synthesized for
+1.111 ns with SLVT weighed down (8.9% of the cells), which leaves the
+faster flavour and the stronger sizes as the first means, both inside each
+cell's footprint. A fence cannot shorten paths that already lie inside one
+band.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade is built by the same flow as release 1.0, with ``GRADE=1ghz``
+(``grade/1ghz/settings.mk`` and ``config.mk``). The changes, each for the
+class that needs it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - change
+     - reason
+     - class
+   * - synthesis to 1.000 ns from the grade's constraints, with the same
+       effort and the same price on SLVT leakage
+     - the mapper rebuilds the multiple and select cones for the shorter
+       period, taking SLVT and stronger cells where the cones need them
+     - multiple stage, select fan-out, numerator multiplier, next factor,
+       accumulate loop
+   * - repair against the 1.000 ns constraints after placement, after the
+       tree and after routing (the ECO round)
+     - repair swaps threshold and size in place, and holds the port paths
+       to their shorter budgets
+     - every class, ports included
+   * - floorplan, pins, grid, slice sites, spare clusters, scan chains and
+       tree settings of release 1.0
+     - the worst paths lie inside one column band, so the floorplan is not
+       what limits them, and the outline, pins, strap ends and slice rule
+       must stay
+     - none
+
+The area budget is that of design review G4: a starting utilization of at
+most 55.0%, about 3,960 um2 of standard cells after the scan swap.
+
+Run 17 (``runs/r17-grade.rst``) built the grade this way, and it closed at
+sign-off, so no further change was made. The gap above did not appear.
+Synthesis at 1.000 ns gave 25,656 cells (release 1.0: 25,096) with 10.2% of
+them SLVT (release 1.1's synthesis 5.1%), at a starting utilization of
+54.56%. Repair during placement took the SLVT share to 21.3%, and 17.9%
+remains after the tree and the final repair round. On sign-off's extracted
+wires the classes close as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - class (run 17, SS)
+     - slack
+   * - multiplier multiple stage (denominator)
+     - +30.5 ps
+   * - numerator multiplier
+     - +30.6 ps
+   * - select fan-out
+     - +33.2 ps
+   * - accumulate loop
+     - +54.4 ps
+   * - next factor
+     - +57.3 ps
+   * - rounding into pack
+     - +130.1 ps
+   * - remainder
+     - +184.2 ps
+   * - result and ready outputs
+     - +165.5 ps
+   * - SRAM read into the seed registers (estimate)
+     - +272.4 ps
+   * - worst hold, FF
+     - +16.9 ps
+
+The margin at the multiple stage is that of release 1.0 at 1.111 ns. Should
+a later change of the grade lose it, the next means are, in order: a lower
+price on SLVT leakage in synthesis, the 35% limit allowing about twice
+today's share; then the select registers replicated by synthesis for each
+multiplier; and last registering the x4 and x5 multiples, which is an RTL
+change with its own review.
