@@ -645,9 +645,9 @@ most 55.0%, about 3,960 um2 of standard cells after the scan swap.
 
 Run 17 (``runs/r17-grade.rst``) built the grade this way, and it closed at
 sign-off, so no further change was made. The gap above did not appear.
-Synthesis at 1.000 ns gave 25,656 cells (release 1.0: 25,096) with 10.2% of
-them SLVT (release 1.1's synthesis 5.1%), at a starting utilization of
-54.56%. Repair during placement took the SLVT share to 21.3%, and 17.9%
+Synthesis at 1.000 ns gave 25,652 standard cells with 10.2% of them SLVT,
+where the same RTL at 1.111 ns (release 1.1's reference synthesis) gives
+24,906 with 5.1%, and the starting utilization is 54.56%. Repair during placement took the SLVT share to 21.3%, and 17.9%
 remains after the tree and the final repair round. On sign-off's extracted
 wires the classes close as follows:
 
@@ -671,7 +671,9 @@ wires the classes close as follows:
      - +130.1 ps
    * - remainder
      - +184.2 ps
-   * - result and ready outputs
+   * - issue and result port inputs
+     - +127.4 ps
+   * - issue and result port outputs
      - +165.5 ps
    * - SRAM read into the seed registers (estimate)
      - +272.4 ps

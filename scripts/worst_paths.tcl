@@ -180,6 +180,18 @@ if {$check eq "setup"} {
         lappend lines [format "%-24s %+7.1f  %s to %s" $part [get_property $path_end slack] \
             [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
     }
+
+    # the issue and result ports, whose budgets count from the mean clock arrival
+    foreach {part direction option} {"port inputs" input -from "port outputs" output -to} {
+        set ports [get_ports -quiet -filter "direction == $direction" {iss_* res_*}]
+        if {[llength $ports] == 0} {
+            puts stderr "worst_paths: no $direction port matches iss_* or res_*"
+            exit 2
+        }
+        set path_end [worst_path "setup path for $part" -path_delay max $option $ports]
+        lappend lines [format "%-24s %+7.1f  %s to %s" $part [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
 }
 
 # paths into and out of each SRAM
