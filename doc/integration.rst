@@ -5,7 +5,9 @@ Trenton-DDSU integration
 with a core of 136.080 x 90.450 um whose edges lie 1.08 um inside the die.
 Each of the processor's eight cores has one instance, placed with its west
 edge toward the decimal FPU's register file and its north edge toward the
-ring neighbours. The block closes at 900 MHz at SS (0.63 V, 100 C). Its
+ring neighbours. Releases 1.0 and 1.1 close at 900 MHz at SS (0.63 V,
+100 C), and release 1.2 is a 1.0 GHz grade of release 1.1 in the same
+site (Release 1.2). Its
 ports and their behaviour are specified in doc/interface.rst, and its
 floorplan, grid and clocking in doc/plan.rst. Every figure on this page
 comes from the release run named in the README unless it names another.
@@ -13,10 +15,11 @@ comes from the release run named in the README unless it names another.
 Hand-off set
 ------------
 
-``make signoff`` followed by ``make handoff`` builds the set of the
-current release, 1.1, from a clean checkout into ``build/handoff/``, and
-``make handoff-1.0`` the set of release 1.0 into ``build/handoff-1.0/``
-(Releases, below). Each copies what the flow and its views stage made from
+``make signoff`` from a clean checkout signs off every release and writes
+the sets of releases 1.1 and 1.0 into ``build/handoff/`` and
+``build/handoff-1.0/``, which it compares with the sets that run 15
+released. ``make handoff-1.2`` then writes the 1.0 GHz grade's set into
+``build/handoff-1.2/`` (Releases, below). Each copies what the flow and its views stage made from
 that release's signed-off database and adds nothing of its own but the
 manifest. It refuses to write the set unless the sign-off
 report of the same build exists, is newer than the GDS and judged exactly
@@ -77,6 +80,10 @@ Releases
      - ``make handoff`` into ``build/handoff/``, from the routed database
        of the release 1.1 ECO, which is release 1.0's database with the
        single-issue change made in metal
+   * - 1.2
+     - ``make handoff-1.2`` into ``build/handoff-1.2/``, from the grade's
+       own routed database (``build/grade-1ghz``), with views written at
+       1.000 ns
 
 The manifest of each set gives the commit it was built from and the
 verdict of the sign-off run that judged its GDS.
@@ -105,6 +112,58 @@ this page are those of release 1.0. The ECO's sign-off measured clock
 insertion, skew and the port budgets again against the same limits, and
 they are unchanged but for the port registers' offset from the mean
 arrival, 13.2 ps in place of 13.1 ps (run 13).
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function implemented again at 1.000 ns, the
+1.0 GHz grade. Either grade drops into the same site: the die, the core,
+the pins with their layers, places and order, the supply straps and their
+ends on the north and south edges, and the boot, reset and scan procedures
+are those of release 1.1. The sign-off command's frozen check compares the
+grade's ports, pins, pin order and outline with release 1.0's routed
+database. Inside the block everything is new: the netlist, the placement,
+the clock tree and the routing, so the netlist, GDS, parasitics and timing
+models of the two grades are not interchangeable.
+
+For the parent the grade differs in these figures only (run 17):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - ``clk`` period in ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - issue input budget after the 440 ps external delay
+     - 638 ps
+     - 527 ps
+   * - result output budget after the 560 ps external delay
+     - 518 ps
+     - 407 ps
+   * - ``clk`` insertion at SS, mean and latest
+     - 241.8, 257.5 ps
+     - 250.7, 267.2 ps
+   * - ``clk`` insertion at FF, mean and latest
+     - 142.7, 152.2 ps
+     - 146.7, 155.1 ps
+   * - power on the workload at SS (estimate)
+     - 22.7 mW
+     - 25.0 mW
+   * - static drop in the block, edge-fed (estimate)
+     - 0.77%
+     - 0.83%
+
+The external delays, the ring budgets and the shift clocks are unchanged.
+The crossing bounds inside the block are one core period, so they are
+1.000 ns in the grade. The grade's ``func.sdc`` and ``shift.sdc`` are each
+one file, with the crossings written in. In release 1.2 the single-issue
+bit is the register ``u_ring.single_issue``, whose crossing those files
+bound by name. The scan chains are the same nine, with lengths of the grade's
+own (Scan).
 
 Footprint and keep-outs
 -----------------------
@@ -357,28 +416,39 @@ flop has only an inverted output, so the data inverts at every stage.
      - clock
      - flops, release 1.0
      - flops, release 1.1
-   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0 to 2 and 4 to 6
+     - flops, release 1.2
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 0, 2, 4 and 6
      - ``clk``
      - 522 each
      - 522 each
+     - 522 each
+   * - ``scan_in[i]`` to ``scan_out[i]``, i = 1 and 5
+     - ``clk``
+     - 522 each
+     - 522 each
+     - 523 each
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
      - 523
      - 525
+     - 523
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
+     - 523
      - 523
      - 523
    * - ``ring_scan_in`` to ``ring_scan_out``
      - ``ring_clk``
      - 234
      - 235
+     - 235
 
-Data leaves a chain of odd length inverted: chains 3 and 7 in both
-releases, and the ring chain in release 1.1.
+Data leaves a chain of odd length inverted: chains 3 and 7 in every
+release, chains 1 and 5 in release 1.2, and the ring chain in releases 1.1
+and 1.2.
 
 ``make check-scan-sim`` shifts a pattern through every chain of the routed
-netlist.
+netlist, and ``make grade-1ghz-check-scan-sim`` through the grade's.
 
 Spare cells
 -----------
