@@ -186,8 +186,12 @@ Verdict
 -------
 
 29 checks passed and one failed: ``record``, because ``runs/signoff.csv``
-had no row for ``ddsu_1ghz`` yet (``runs/r17-signoff.txt``). Run 18 renews
-the record. Equivalence passed with 417 of 13,643 compare points resting
+had no row for ``ddsu_1ghz`` yet (``runs/r17-signoff.txt``).
+
+Run 18 was ``make signoff-1ghz GRADE_SIGNOFF_ARGS=--record`` on the same
+build: ``SIGNOFF PASS`` with 29 checks, the same figures, and the grade's
+19 figures written to ``runs/signoff.csv``. Every own check passed again
+(``runs/r18-signoff.txt``). Equivalence passed with 417 of 13,643 compare points resting
 on 20,000 random cycles, as the command's note says.
 
 The rebuild check of releases 1.0 and 1.1 (``scripts/release_sums.py``) was

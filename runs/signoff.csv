@@ -17,6 +17,25 @@ ddsu,setup_slack_ns,0.031635
 ddsu,synth_cells,25092
 ddsu,timed_endpoints,18398
 ddsu,wire_length_um,199291
+ddsu_1ghz,bench_divide_interval_cycles,18.45
+ddsu_1ghz,bench_divide_latency_cycles,39
+ddsu_1ghz,bench_single_issue_interval_cycles,34
+ddsu_1ghz,bench_sqrt_latency_cycles,54
+ddsu_1ghz,bench_workload_end_ns,56730.2
+ddsu_1ghz,bench_workload_start_ns,54387.2
+ddsu_1ghz,cell_area_um2,4272.44
+ddsu_1ghz,core_area_um2,12308.4
+ddsu_1ghz,die_area_um2,12802.4
+ddsu_1ghz,excepted_endpoints,864
+ddsu_1ghz,exceptions,24
+ddsu_1ghz,hold_slack_ns,0.016884
+ddsu_1ghz,max_delays_ns,1
+ddsu_1ghz,period_ns,1
+ddsu_1ghz,power_mw,25.0223
+ddsu_1ghz,setup_slack_ns,0.030523
+ddsu_1ghz,synth_cells,25652
+ddsu_1ghz,timed_endpoints,18410
+ddsu_1ghz,wire_length_um,204375
 ddsu_single_issue,bench_divide_interval_cycles,18.45
 ddsu_single_issue,bench_divide_latency_cycles,39
 ddsu_single_issue,bench_single_issue_interval_cycles,34

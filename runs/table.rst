@@ -181,3 +181,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r15-release.rst
+   * - 17
+     - c1800bd
+     - 1.0 GHz grade, first build on release 1.0's settings: GDS, ECO, full sign-off; FAIL on record only (no row yet)
+     - +30.5
+     - 0
+     - +16.9
+     - 0 short of tracks; 22 edges over the adjusted capacity
+     - 0, 0
+     - 12,802
+     - r17-grade.rst
+   * - 18
+     - c1800bd
+     - 1.0 GHz grade, make signoff-1ghz --record on run 17's build: PASS
+     - +30.5
+     - 0
+     - +16.9
+     - as run 17
+     - 0, 0
+     - 12,802
+     - r17-grade.rst
