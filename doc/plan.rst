@@ -16,7 +16,9 @@ eight cores has one instance. Division uses Goldschmidt iteration from a
 root seed. doc/interface.rst specifies the ports. This page specifies the
 units, the number formats and their error bounds, the schedule, and the
 floorplan, clocking, power and timing budgets. Release 1.1 adds the
-single-issue mode, described under Single issue.
+single-issue mode, described under Single issue, and release 1.2 is a
+second implementation of release 1.1 at 1.0 GHz, described under 1.0 GHz
+grade.
 
 Units
 -----
