@@ -643,7 +643,11 @@ class that needs it:
      - none
 
 The area budget is that of design review G4: a starting utilization of at
-most 55.0%, about 3,960 um2 of standard cells after the scan swap.
+most 55.0%, about 3,960 um2 of standard cells after the scan swap. The tree
+keeps the builder's skew bound of 30 ps, and no register is skewed on
+purpose. SLVT is held to 35% of the cells, measured by
+``scripts/slvt_share.py`` after synthesis, after placement and on the
+routed design.
 
 Run 17 (``runs/r17-grade.rst``) built the grade this way, and it closed at
 sign-off, so no further change was made. The gap above did not appear.
