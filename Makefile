@@ -132,9 +132,10 @@ include grade/1ghz/rules.mk
 include flow/handoff.mk
 
 # every configuration, one whole sign-off run at a time. Releases 1.0 and 1.1
-# must also rebuild their hand-off sets exactly as run 15 released them; the
-# 1.1 GDS carries its dates, so its routed DEF is compared instead. Any
-# failure fails the target.
+# must also rebuild their hand-off sets exactly as run 15 released them; each
+# GDS carries the date of its merge, so its routed DEF is compared instead.
+# Any failure fails the target.
+RELEASE_1_0_DEF_SHA256 := 16b2c1d1e777cedc16df0837662ca141961a77b3b035cca0aba690ffca61a26a
 RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -144,6 +145,7 @@ signoff:
 	rm -f $(SIGNOFF_FAILURES)
 	$(TOP_MAKE) signoff-base || echo "release 1.0" >> $(SIGNOFF_FAILURES)
 	$(TOP_MAKE) handoff-1.0 && python3 scripts/release_sums.py runs/r15-manifest-1.0.txt build/handoff-1.0 \
+		--through ddsu.gds=$(ECO_RESULTS)/6_final.def:$(RELEASE_1_0_DEF_SHA256) \
 		|| echo "release 1.0: hand-off set differs from run 15" >> $(SIGNOFF_FAILURES)
 	$(TOP_MAKE) signoff-$(SI_NAME) || echo "release 1.1" >> $(SIGNOFF_FAILURES)
 	$(TOP_MAKE) handoff && python3 scripts/release_sums.py runs/r15-manifest-1.1.txt build/handoff \

@@ -278,9 +278,10 @@ those of its configuration, ``signoff/ddsu_single_issue.toml``.
      - Every shared setting is a make variable whose default is release
        1.0's, and ``make signoff`` builds the hand-off sets of releases
        1.0 and 1.1 after their sign-off runs and compares them with run
-       15's manifests (``scripts/release_sums.py``). The 1.1 GDS carries
-       its dates, so its routed DEF is compared with run 15's instead.
-       Any difference fails ``make signoff``.
+       15's manifests (``scripts/release_sums.py``). Each GDS carries the
+       date of its merge, so its routed DEF is compared with run 15's
+       instead (run 19 found that release 1.0's GDS does too). Any
+       difference fails ``make signoff``.
      - ``make signoff``; ``scripts/release_sums.py`` failed on a set
        whose ``func.sdc`` had one added line, and on a wrong DEF
    * - G3
