@@ -19,6 +19,7 @@ python3 scripts/manifest.py $(1) --report $(5) --config $(4) --gds ddsu.gds --ru
 cat $(1)/MANIFEST.txt
 endef
 
+HANDOFF_RELEASE ?= 1.0
 .PHONY: handoff handoff-$(HANDOFF_RELEASE)
 
 # release 1.1, from the ECO's database
@@ -26,6 +27,5 @@ handoff: check-$(SI_NAME)-slice | $(SI_VIEWS_STAMP)
 	$(call handoff_set,$(CURDIR)/build/handoff,$(SI_VIEWS_DIR),$(SI_REPORTS),$(SI_CONFIG),build/signoff/ddsu_$(SI_NAME)/report.json,1.1)
 
 # release 1.0, or a grade's release, from its own routed database
-HANDOFF_RELEASE ?= 1.0
 handoff-$(HANDOFF_RELEASE): check-slice | $(VIEWS_STAMP)
 	$(call handoff_set,$(CURDIR)/build/handoff-$(HANDOFF_RELEASE),$(VIEWS_DIR),$(ECO_REPORTS),$(SIGNOFF_CONFIG),build/signoff/$(SIGNOFF_NAME)/report.json,$(HANDOFF_RELEASE))
