@@ -201,3 +201,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r17-grade.rst
+   * - 19
+     - 589a0fc
+     - make signoff --release, three configurations, clean checkout: stopped after release 1.0, whose GDS differed from run 15's in its merge date only
+     - +31.6 (1.0)
+     - 0
+     - +17.1 (1.0)
+     - as run 11
+     - 0, 0
+     - 12,802
+     - r20-release.rst
+   * - 20
+     - 57cb7b3
+     - release 1.2: make signoff --release (three configurations, 1.0 and 1.1 sets equal to run 15's) and make handoff-1.2, clean checkout: PASS
+     - +31.6, +31.6, +30.5
+     - 0
+     - +17.1, +17.3, +16.9
+     - as runs 11 and 17
+     - 0, 0
+     - 12,802
+     - r20-release.rst
