@@ -68,6 +68,9 @@ insertion 267.2 ps, skew 26.7 ps and port-register offset 8.7 ps at SS,
 0.000 um from their sites, nine chains shifted, and the four-state run on
 the routed netlist passing.
 
+The grade's routed DEF has the same sum as that of run 17's build
+(``da1f9a93...``), so the grade rebuilds exactly from its sources too.
+
 The grade's manifest names release 1.2, run 20, commit 57cb7b3 with a clean
 tree and ``SIGNOFF PASS``. Its ``func.sdc`` and ``shift.sdc`` are written by
 make from the grade's files with the crossings in them, so they source no
