@@ -55,9 +55,12 @@ wires; the last row is the sign-off command's.
      - +16.9 (FF)
      - 17.9%
 
-Global routing ended with no gcell edge short of tracks and 22 edges (one
-track each, on M2) over the adjusted capacity, against 1 in release 1.0.
-Detailed routing ended with 0 violations.
+Global routing left no gcell edge short of tracks. Its first pass ended
+with 22 edges one track over the adjusted capacity (on M2), and the last,
+after the repairs, with 10, against 1 in release 1.0. The router's own
+estimate puts 0.7% of the die above what detailed routing can fill (release
+1.0: 0.3%). Detailed routing ended with 0 violations
+(``tools/logs/r17-route.txt``).
 
 Paths by part
 -------------

@@ -187,7 +187,7 @@ beyond those that stock blocks break. Area is the die.
      - +30.5
      - 0
      - +16.9
-     - 0 short of tracks; 22 edges over the adjusted capacity
+     - 0 short of tracks; 10 edges over the adjusted capacity
      - 0, 0
      - 12,802
      - r17-grade.rst
