@@ -186,6 +186,9 @@ module edge_tb;
         .core_reset_n (core_reset_n),
         .core_open    (core_open),
         .unit_enable  (unit_enable),
+`ifdef SINGLE_ISSUE
+        .single_issue (1'b0),
+`endif
         .iss_valid    (iss_valid),
         .iss_ready    (iss_ready),
         .iss_op_a     (iss_op_a),
