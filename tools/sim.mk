@@ -20,8 +20,8 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 UNIT_DIR := $(CHECKS_DIR)/units
 UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-ring unit-reset
-unit-tests: unit-iter unit-mul unit-rem unit-edge unit-ring unit-reset
+.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset
+unit-tests: unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset
 
 # the mixed vectors under back-pressure, timed against the cycle model, then the
 # directed vectors with q checked against the datapath model
@@ -56,6 +56,16 @@ unit-edge:
 	$(UNIT_SIM) tests/units/edge_tb.sv rtl/ddsu_issue.v rtl/ddsu_unpack.v rtl/ddsu_pack.v rtl/ddsu_clock_gate.v $(KIT_CELLS) \
 		--top edge_tb +stimulus=$(UNIT_DIR)/edge/stimulus.hex > $(UNIT_DIR)/edge/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/edge/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/edge/sim.log
+
+# release 1.1's patched issue unit with the single-issue bit clear, which must behave as release 1.0's
+unit-edge-single_issue: eco-tree
+	mkdir -p $(UNIT_DIR)/edge-single_issue
+	python3 tests/units/edge_stimulus.py --out $(UNIT_DIR)/edge-single_issue/stimulus.hex
+	$(UNIT_SIM) -D SINGLE_ISSUE tests/units/edge_tb.sv $(SI_BUILD)/rtl/ddsu_issue.v $(SI_BUILD)/rtl/ddsu_unpack.v \
+		$(SI_BUILD)/rtl/ddsu_pack.v $(SI_BUILD)/rtl/ddsu_clock_gate.v $(KIT_CELLS) --top edge_tb \
+		+stimulus=$(UNIT_DIR)/edge-single_issue/stimulus.hex > $(UNIT_DIR)/edge-single_issue/sim.log 2>&1 \
+		|| { tail -20 $(UNIT_DIR)/edge-single_issue/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/edge-single_issue/sim.log
 
 unit-ring:
 	mkdir -p $(UNIT_DIR)/ring
