@@ -233,14 +233,20 @@ def interval(k, count=128, sqrt_pattern=None):
     return mean, latency
 
 
-def replay(path, ks):
-    """Mean interval as the unit testbench measures it: first to last result."""
+def read_flags(path):
+    """The square-root flag of each operation in a unit test vector file."""
     flags = []
     with open(path) as handle:
         for line in handle:
             line = line.strip()
             if line and not line.startswith("//") and line[0] != "f":
                 flags.append(line[0] == "1")
+    return flags
+
+
+def replay(path, ks):
+    """Mean interval as the unit testbench measures it: first to last result."""
+    flags = read_flags(path)
     for k in ks:
         s = Schedule(k, [(sqrt, 0) for sqrt in flags]).run(limit=10 ** 6)
         results = sorted(s.result)

@@ -7,19 +7,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from schedule import Schedule  # noqa: E402
+from schedule import Schedule, read_flags  # noqa: E402
 
 LIMIT = 10
-
-
-def read_flags(path):
-    flags = []
-    with open(path) as stream:
-        for line in stream:
-            line = line.strip()
-            if line and not line.startswith('//') and line[0] != 'f':
-                flags.append(line[0] == '1')
-    return flags
 
 
 def read_trace(path):
