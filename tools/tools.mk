@@ -14,7 +14,7 @@ SYNTH_SETTINGS ?=
 ifeq ($(SYNTH_TREE),)
 SYNTH_CMD = $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(DIGITS_PER_PASS) > $(SYNTH_DIR)/synth.log 2>&1
 else
-SYNTH_CMD = cd $(SYNTH_TREE) && env SYNTH_SDC=$(FLOW_SDC) $(SYNTH_SETTINGS) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl $(SYNTH_DIR) $(DIGITS_PER_PASS) > $(SYNTH_DIR)/synth.log 2>&1
+SYNTH_CMD = $(call COPY_SYNTH_CMD,$(SYNTH_TREE),$(SYNTH_DIR),SYNTH_SDC=$(FLOW_SDC) $(SYNTH_SETTINGS))
 endif
 
 # the stock flow on the synthesized netlist, with the project's hooks from flow/config.mk; its
