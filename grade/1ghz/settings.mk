@@ -13,7 +13,7 @@ SIGNOFF_NAME := ddsu_$(GRADE)
 
 # synthesis reads a copy that holds the patched RTL and the grade's constraints
 SYNTH_TREE := $(CURDIR)/build/$(FLOW_NAME)/tree
-SYNTH_INPUTS = $(RTL) eco/single_issue/rtl.patch $(FLOW_SDC) $(CROSSINGS_SDC_FILE) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL) eco/single_issue/rtl.patch $(FLOW_SDC) $(CROSSINGS_SDC_FILE) tools/synth.tcl tools/tools.mk tools/copy.mk
 
 VIEWS_DIR := $(CURDIR)/build/$(FLOW_NAME)/views
 CHECKS_DIR := build/$(FLOW_NAME)/checks
