@@ -37,7 +37,11 @@ set_design_rules -same_polarity -keep_cells
 
 read_rtl -top ddsu -parameter DIGITS_PER_PASS=$digits [lsort [glob rtl/*.v]]
 set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/flow.sdc"}]
-read_sdc -read_dir /opt/signoff $sdc
+# SYNTH_SDC_DIRS names further folders that the constraints may source from, such as
+# the release constraints that a derivative's file reads
+set sdc_dirs [list /opt/signoff]
+if {[info exists ::env(SYNTH_SDC_DIRS)]} { lappend sdc_dirs {*}$::env(SYNTH_SDC_DIRS) }
+read_sdc {*}[concat {*}[lmap dir $sdc_dirs { list -read_dir $dir }]] $sdc
 
 # clock gates are instantiated by the wrapper and stay even where always enabled
 set gates [get_cells -quiet -hierarchical *.u_icg]
