@@ -37,6 +37,16 @@ proc load_routed_corner {} {
         read_lef $lef
     }
     read_def [require DESIGN]
+    # PARASITICS=placement estimates the wires from the placement, for a design that is
+    # not yet routed; the default reads the extracted SPEF
+    if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
+        set ::clock_tree_built 1
+        read_sdc [require SDC]
+        set_propagated_clock [all_clocks]
+        source [require RC_SCRIPT]
+        estimate_parasitics -placement
+        return $corner
+    }
     set spef [require SPEF]
     read_spef $spef
     set ::clock_tree_built 1
