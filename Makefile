@@ -29,7 +29,7 @@ key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS ?= $(RTL) $(FLOW_SDC) $(CROSSINGS_SDC_FILE) tools/synth.tcl tools/tools.mk
 SYNTH_KEY := $(call key,$(DIGITS_PER_PASS) $(SYNTH_SETTINGS),$(SYNTH_INPUTS))
 FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_CONFIG_FILES) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl tools/write_def.tcl)
-GLOBAL_KEY := $(call key,$(FLOOR_KEY),flow/slice.tcl flow/checks.tcl)
+GLOBAL_KEY := $(call key,$(FLOOR_KEY),flow/slice.tcl flow/layers.tcl flow/placement.tcl flow/checks.tcl)
 PLACE_KEY := $(call key,$(GLOBAL_KEY),flow/report.tcl tools/run_on_db.tcl)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
@@ -43,7 +43,7 @@ SLICE_REPORT=1 RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(2) FLOW_STAGE_DB=$(1) FLOW_S
 python3 scripts/slice_check.py --columns $(COLUMNS) $(2)/slice.txt > $(2)/slice_check.txt || { cat $(2)/slice_check.txt; exit 1; }
 endef
 
-FLOOR_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(RESULTS)/2_floorplan.def
+FLOOR_CHECK = python3 scripts/check_floorplan.py $(addprefix --config ,$(FLOW_CONFIG_FILES)) --floorplan $(RESULTS)/2_floorplan.def
 
 .PHONY: synth floorplan global place ci-flow check-floorplan early clean-flow
 
@@ -128,15 +128,21 @@ include flow/backend.mk
 include tools/equiv.mk
 include tools/sim.mk
 include eco/single_issue/rules.mk
+include grade/rules.mk
 include grade/1ghz/rules.mk
+include grade/compact/rules.mk
 include flow/handoff.mk
 
-# every configuration, one whole sign-off run at a time. Releases 1.0 and 1.1
-# must also rebuild their hand-off sets exactly as run 15 released them; each
-# GDS carries the date of its merge, so its routed DEF is compared instead.
-# Any failure fails the target.
+# every configuration, one whole sign-off run at a time. Releases 1.0 to 1.2
+# must also rebuild their hand-off sets exactly as runs 15 and 20 released them;
+# each GDS carries the date of its merge, so its routed DEF is compared instead.
+# The derivative's run passes with SIGNOFF OPEN while all that fails is listed in
+# tb/pending. Any other failure fails the target.
 RELEASE_1_0_DEF_SHA256 := 16b2c1d1e777cedc16df0837662ca141961a77b3b035cca0aba690ffca61a26a
 RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
+# recorded by a rebuild of release 1.2's commit, whose GDS equals run 20's with
+# the header dates zeroed (runs/r21-release-1.2-def.rst)
+RELEASE_1_2_DEF_SHA256 := da1f9a93a14009a06b0c393c4e05c6d7812b7207d0d06aa8248114f24a41d85e
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -151,6 +157,10 @@ signoff:
 	$(TOP_MAKE) handoff && python3 scripts/release_sums.py runs/r15-manifest-1.1.txt build/handoff \
 		--through ddsu.gds=$(SI_RESULTS)/6_final.def:$(RELEASE_1_1_DEF_SHA256) \
 		|| echo "release 1.1: hand-off set differs from run 15" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-1ghz || echo "grade 1ghz" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-1ghz || echo "release 1.2" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) handoff-1.2 && python3 scripts/release_sums.py runs/r20-manifest-1.2.txt build/handoff-1.2 \
+		--through ddsu.gds=build/grade-1ghz/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_2_DEF_SHA256) \
+		|| echo "release 1.2: hand-off set differs from run 20" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-compact || echo "compact derivative" >> $(SIGNOFF_FAILURES)
 	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 

@@ -23,12 +23,14 @@ VIEWS_DIR ?= $(CURDIR)/build/views
 VIEW_CORNERS := SS TT FF
 
 CTS_KEY := $(call key,$(PLACE_KEY) $(BACKEND_SETTINGS),flow/cts.tcl flow/spares.tcl)
-ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl)
+ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl flow/layers.tcl)
 FINAL_KEY := $(call key,$(ROUTE_KEY) final,/dev/null)
 ECO_KEY := $(call key,$(FINAL_KEY) $(ECO_SPEF) $(ECO_TOOL_ARGS),flow/eco.tcl $(filter-out slow fast,$(ECO_SPEF)))
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
-VIEWS_KEY := $(call key,$(ECO_KEY) $(VIEW_CORNERS),flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+# VIEWS_INPUTS: further files that a configuration's views are written from
+VIEWS_INPUTS ?=
+VIEWS_KEY := $(call key,$(ECO_KEY) $(VIEW_CORNERS),flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_INPUTS))
 
 CTS_STAMP := $(STAMPS)/cts-$(CTS_KEY)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_KEY)
@@ -46,9 +48,21 @@ eco: $(ECO_STAMP)
 views: $(VIEWS_STAMP)
 
 $(CTS_STAMP): | $(PLACE_STAMP)
-	rm -f $(STAMPS)/cts-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/views-*
+	rm -f $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/final-* $(STAMPS)/eco-* $(STAMPS)/views-*
 	$(ORFS) $(BACKEND_SETTINGS) do-4_1_cts do-4_cts
 	DEF_INPUT=$(RESULTS)/4_cts.odb DEF_OUTPUT=$(RESULTS)/4_cts.def $(WRITE_DEF)
+	touch $@
+
+# global route alone, with its repairs, for judging congestion and timing before
+# detailed routing; the routed stage runs it again in full
+GRT_STAMP := $(STAMPS)/grt-$(ROUTE_KEY)
+.PHONY: grt
+grt: $(GRT_STAMP)
+
+$(GRT_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMPS)/grt-*
+	$(ORFS) $(BACKEND_SETTINGS) do-5_1_grt
+	DEF_INPUT=$(RESULTS)/5_1_grt.odb DEF_OUTPUT=$(RESULTS)/5_1_grt.def $(WRITE_DEF)
 	touch $@
 
 $(ROUTE_STAMP): | $(CTS_STAMP)
@@ -76,6 +90,13 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
+# a script in static timing on the routed design, with the flow's libraries and LEFs
+# and the constraints $(1)
+sta_run = $(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run \
+	'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
+	DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/$(1)
+STA_RUN = $(call sta_run,$(FUNC_SDC))
+
 # hand-off views, one timing corner a session
 # The timing models are written from constraints without driving cells, which
 # would otherwise count into every arc of the model.
@@ -90,22 +111,44 @@ done
 endef
 
 # the hand-off constraints; a grade's are written as one file each, with the
-# crossings that they source
+# crossings that they source. A derivative that names HANDOFF_SDC_DIR ships
+# files that stand alone: every source written in, and each port delay counted
+# from the register clock pin that the mean-arrival rule picks on the routed
+# tree; they must equal the committed copies there, which its sign-off reads.
+HANDOFF_SDC_DIR ?=
 ifeq ($(GRADE),)
 view_sdc = cp $(1) $(2)
-else
+else ifeq ($(HANDOFF_SDC_DIR),)
 view_sdc = { echo "\# written by make from $(1) and $(CROSSINGS_SDC_FILE)"; sed '/^source .*crossings\.sdc/d' $(1); cat $(CROSSINGS_SDC_FILE); } > $(2)
+else
+view_sdc = $(call sta_run,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/reference_pins.tcl RUN_LOG_NAME_STEM=reference_pins_$(basename $(notdir $(1))) \
+		SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(2).pins \
+	&& python3 scripts/handoff_sdc.py $(1) --pins $(2).pins -o $(2)
+view_sdc_check = for mode in $(notdir $(FUNC_SDC) $(SHIFT_SDC)); do \
+		cmp $(VIEWS_DIR)/$$mode $(HANDOFF_SDC_DIR)/$$mode || { echo "$(HANDOFF_SDC_DIR)/$$mode differs from the routed tree's; see make update-handoff-sdc"; exit 1; }; \
+	done
 endif
 
 $(VIEWS_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/views-*
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/model
-	$(call timing_views,eco,$(ECO_RESULTS),$(FUNC_SDC),$(VIEWS_DIR))
 	$(call view_sdc,$(FUNC_SDC),$(VIEWS_DIR)/func.sdc)
 	$(call view_sdc,$(SHIFT_SDC),$(VIEWS_DIR)/shift.sdc)
+	$(view_sdc_check)
+	$(call timing_views,eco,$(ECO_RESULTS),$(FUNC_SDC),$(VIEWS_DIR))
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/ddsu.gds
 	touch $@
+
+# after a change that moves the tree: the derivative's hand-off constraints as
+# the routed tree gives them, to be reviewed and committed
+.PHONY: update-handoff-sdc
+update-handoff-sdc:
+	test -n "$(HANDOFF_SDC_DIR)"
+	for mode in $(notdir $(FUNC_SDC) $(SHIFT_SDC)); do \
+		test -f $(VIEWS_DIR)/$$mode || { echo "update-handoff-sdc: no $(VIEWS_DIR)/$$mode; run make views first"; exit 1; }; \
+		cp $(VIEWS_DIR)/$$mode $(HANDOFF_SDC_DIR)/$$mode; \
+	done
 
 # sign-off: the command once, then the project's own checks; every check runs
 # and any failure fails the target
@@ -125,10 +168,6 @@ PLATFORM_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_LEF_DIR)/fakeram_256x64.lef
 
-# a script in static timing on the routed design, with the flow's libraries and LEFs
-STA_RUN = $(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run \
-	'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-	DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/$(FUNC_SDC)
 
 check-clock-report: | $(ECO_STAMP)
 	test -f scripts/clock_report.tcl
@@ -139,9 +178,10 @@ check-slvt-share: | $(ECO_STAMP)
 	test -f scripts/slvt_share.py
 	python3 scripts/slvt_share.py $(ECO_RESULTS)/6_final.def
 
+OUTLINE_ARGS ?=
 check-outline: | $(ECO_STAMP)
 	test -f scripts/outline_check.py
-	python3 scripts/outline_check.py $(RESULTS)/2_floorplan.def $(PLATFORM_LEFS)
+	python3 scripts/outline_check.py $(RESULTS)/2_floorplan.def $(PLATFORM_LEFS) $(OUTLINE_ARGS)
 
 # the slice report on the routed database, against the sites written at placement
 ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/ddsu/eco

@@ -13,7 +13,10 @@ define_pdn_grid -name block -voltage_domains CORE -pins M9
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.48
-add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
+# PDN_M6_PITCH (um) gives a design that needs M6's tracks for signals fewer
+# straps; VDD and VSS stay at half the pitch
+set m6_pitch [expr {[info exists ::env(PDN_M6_PITCH)] && $::env(PDN_M6_PITCH) ne "" ? $::env(PDN_M6_PITCH) : 4.32}]
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] -pitch $m6_pitch -offset 1.08
 add_pdn_stripe -grid block -layer M7 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid block -layer M8 -width 1.12 -spacing 1.04 -pitch 4.32 -offset 1.08
 # M9 runs out to the north and south edges of the die, where the parent's own

@@ -98,11 +98,14 @@ def lef_sizes(paths):
 parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed DEF")
 parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
 parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
-parser.add_argument("--config", required=True, help="the flow's config.mk")
+parser.add_argument("--config", required=True, action="append",
+                    help="the flow's config.mk; given again, a later file's settings override an earlier one's")
 parser.add_argument("--chains", type=int, help="core chains expected (default: the flow's SCAN_CORE_CHAINS)")
 args = parser.parse_args()
 
-config = settings(args.config)
+config = {}
+for path in args.config:
+    config.update(settings(path))
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + [os.path.join(platform, "fakeram_256x64.lef")]
 sizes = lef_sizes(lefs)

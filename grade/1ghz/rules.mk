@@ -7,22 +7,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE
 # open on its listed rows while releases 1.0 and 1.1 take their release runs
 GRADE_SIGNOFF_ARGS ?=
 
-ifeq ($(GRADE),1ghz)
-
-# the synthesis copy: release 1.1's patched RTL beside the grade's constraints
-GRADE_TREE_KEY := $(call key,$(GRADE) $(SI_TREE_KEY),$(FLOW_SDC) $(CROSSINGS_SDC_FILE))
-GRADE_TREE_STAMP := $(SYNTH_TREE)/stamp-$(GRADE_TREE_KEY)
-
-$(GRADE_TREE_STAMP): | $(SI_TREE_STAMP)
-	rm -rf $(SYNTH_TREE)
-	mkdir -p $(SYNTH_TREE)/$(GRADE_DIR)
-	cp -r $(SI_BUILD)/rtl $(SYNTH_TREE)/
-	cp $(FLOW_SDC) $(CROSSINGS_SDC_FILE) $(SYNTH_TREE)/$(GRADE_DIR)/
-	touch $@
-
-$(SYNTH_STAMP): | $(GRADE_TREE_STAMP)
-
-else
+ifeq ($(GRADE),)
 
 # any stage or check of the grade from the top: make grade-1ghz-place, grade-1ghz-check-slice
 grade-1ghz-%: eco-tree
