@@ -123,7 +123,7 @@ view_sdc = { echo "\# written by make from $(1) and $(CROSSINGS_SDC_FILE)"; sed 
 else
 view_sdc = $(call sta_run,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/reference_pins.tcl RUN_LOG_NAME_STEM=reference_pins_$(basename $(notdir $(1))) \
 		SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(2).pins \
-	&& python3 scripts/handoff_sdc.py $(1) --pins $(2).pins -o $(2)
+	&& python3 scripts/handoff_sdc.py $(1) --pins $(2).pins --margin-ps $(HANDOFF_SDC_MARGIN_PS) -o $(2)
 view_sdc_check = for mode in $(notdir $(FUNC_SDC) $(SHIFT_SDC)); do \
 		cmp $(VIEWS_DIR)/$$mode $(HANDOFF_SDC_DIR)/$$mode || { echo "$(HANDOFF_SDC_DIR)/$$mode differs from the routed tree's; see make update-handoff-sdc"; exit 1; }; \
 	done

@@ -78,7 +78,7 @@
   "flow": {
     "config": "grade/compact/config.mk",
     "sdc": [
-      "grade/compact/func.sdc"
+      "grade/compact/handoff/func.sdc"
     ]
   },
   "goal": null,

@@ -14,8 +14,11 @@ OUTLINE_ARGS := --utilization 60.6
 # synthesis may read the release constraints that the derivative's files source
 SYNTH_SETTINGS := SYNTH_SDC_DIRS=constraints
 
-# its hand-off constraints stand alone, and sign-off reads them (doc/design_review.rst, C3)
+# its hand-off constraints stand alone, and sign-off reads them (doc/design_review.rst, C3);
+# their port delays are 5 ps stricter than the budgets, since the reference register lay
+# up to 2.5 ps from the mean clock arrival at sign-off's corners (run 24)
 HANDOFF_SDC_DIR := $(GRADE_DIR)/handoff
+HANDOFF_SDC_MARGIN_PS := 5
 VIEWS_INPUTS := scripts/reference_pins.tcl scripts/handoff_sdc.py $(GRADE_DIR)/single_issue.sdc \
 	constraints/func.sdc constraints/shift.sdc constraints/crossings.sdc \
 	$(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/shift.sdc
