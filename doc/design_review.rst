@@ -315,3 +315,98 @@ those of its configuration, ``signoff/ddsu_single_issue.toml``.
      - Corrected to about +282 ps at 1.000 ns, an estimate on the
        typical-only SRAM view.
      - none needed
+
+The plan of the compact derivative (doc/plan.rst, Compact derivative) was
+reviewed before implementation, against the requirements, the plan, the
+proposed limits and the built design's flow settings, floorplan scripts and
+run records, without running anything. Five faults were shown: four were
+taken into the plan, and one was answered without a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A first draft sized the die to 64% starting utilization (10,870
+       um2) and quoted the cells' density as 54% at start and 60% after
+       repair. The SRAM row keeps its 93.7 x 44.2 um footprint with halos
+       (4,139 um2), so in that die the cells would stand at 61% at start
+       and 68% after repair, against 47% and 52% in release 1.0, where M2
+       is already at capacity on one gcell edge (ten in release 1.2), and
+       placement density 0.62 would be reached before repair.
+     - high
+     - The die is derived from a stated density after repair over the
+       core less the SRAM row's footprint: 62%, which gives a core of
+       128.520 x 85.590 um and a die of 130.680 x 87.750 um (11,467 um2,
+       10.4% below release 1.0).
+     - the trial placement and global route on this die with its
+       congestion map, recorded before any other change (run 22), and
+       the derivative's routed run with no overflow
+   * - C2
+     - The requirements size the outline at 54% starting utilization,
+       fixed at RTL freeze, and the outline check holds 54% within one
+       point; the derivative's 60.6% fails it, and moving the band for it
+       would relax the rule.
+     - none
+     - None, because it is not a fault. The rule sizes the mission block,
+       whose releases 1.0 to 1.2 keep it and are still signed off by
+       ``make signoff``. The derivative is another product, for a smaller
+       site, with an outline of its own that makes it harder, not easier,
+       to close. Its band of 60.6% within one point is its own figure
+       (``OUTLINE_ARGS`` in ``grade/compact/settings.mk``), and the three
+       releases keep 54%.
+     - the outline check in ``make signoff``: 54% for releases 1.0 to
+       1.2, 60.6% for the derivative
+   * - C3
+     - The mean clock arrival of release 1.1 is 241.8 ps at SS and 142.7
+       ps at FF. A hand-off constraint file that writes the SS figure into
+       the port delays leaves every input hold check at FF 99 ps
+       optimistic against a worst hold slack of +17.1 ps, and the FF
+       figure leaves the issue inputs' setup 99 ps optimistic. The mean
+       also moves with each tree.
+     - high
+     - The derivative's hand-off constraints count each port delay from
+       the clock pin of the register that the mean-arrival rule picks on
+       the routed tree (``-reference_pin``), which holds at every corner.
+       ``scripts/reference_pins.tcl`` finds the pin with SS and FF loaded
+       together, ``scripts/handoff_sdc.py`` writes every sourced file in,
+       and make fails where the result differs from the committed copies
+       in ``grade/compact/handoff``, which are the files that the
+       derivative's sign-off reads and the set ships.
+     - the derivative's sign-off on the shipped constraints; the
+       comparison in make's views step
+   * - C4
+     - A rebuilt GDS carries its merge date (run 19), so releases 1.0
+       and 1.1 are judged through the full sums of their routed DEFs.
+       Release 1.2's manifest holds the GDS sum only, and run 20 recorded
+       only the first digits of its DEF's sum, so comparing its rebuilt
+       set either fails on every rebuild or judges the GDS through
+       nothing. The plan's wording also dropped the rule that ``make
+       signoff`` fails when the open configuration fails beyond its
+       listed rows.
+     - medium
+     - A rebuild of release 1.2's commit records the full sum of its
+       routed DEF, with its GDS equal to run 20's once the header dates
+       are zeroed (``scripts/gds_sum.py``, run 21), and ``make signoff``
+       judges release 1.2's GDS through that sum. The derivative's run
+       takes no ``--release`` until it passes, may end open only on rows
+       keyed ``ddsu_compact:`` in ``tb/pending``, and any other failure
+       fails the target.
+     - ``make signoff``; ``scripts/release_sums.py`` failing on a
+       changed release 1.2 file (run 21)
+   * - C5
+     - With only a ceiling on the die locked, a first placed run could
+       fix one die for the parent's site and a later attempt build a
+       slightly smaller one; the die goal, the aspect, a band that
+       follows the core and a ``[frozen]`` table that keeps only ports
+       and pin order would all pass while a different site ships.
+     - medium
+     - The die is fixed in the plan and locked exactly: ``die_area_um2``
+       from 11,467 to 11,468 for 130.680 x 87.750 um.
+     - the sign-off goal on ``die_area_um2`` in every run of the
+       derivative

@@ -84,9 +84,88 @@ Releases
      - ``make handoff-1.2`` into ``build/handoff-1.2/``, from the grade's
        own routed database (``build/grade-1ghz``), with views written at
        1.000 ns
+   * - 1.3
+     - ``make handoff-1.3`` into ``build/handoff-1.3/``, from the compact
+       derivative's own routed database (``build/grade-compact``), with
+       constraint files that stand alone (Constraints of each set)
 
 The manifest of each set gives the commit it was built from and the
 verdict of the sign-off run that judged its GDS.
+
+Constraints of each set
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every set's port budgets count from the mean clock arrival at the block's
+registers. The sets of releases 1.0 to 1.2 stay as they were released, and
+their ``func.sdc`` and ``shift.sdc`` read files from outside the set:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - release
+     - read from outside the set
+     - in their place
+   * - 1.0, 1.1
+     - ``/opt/signoff/sdc.tcl``, the sign-off command's helper, whose
+       ``at_mean_arrival`` gives ``-clock CLOCK -reference_pin PIN`` for
+       the register nearest the mean arrival; and
+       ``constraints/crossings.sdc``, the crossing bounds
+     - the pins below, and release 1.0's ``constraints/crossings.sdc``
+       (in every checkout); release 1.1's set already writes its own
+       single-issue pair in
+   * - 1.2
+     - ``/opt/signoff/sdc.tcl`` only; the crossings are written in
+     - the pins below
+
+A parent without the sign-off tools replaces each ``[at_mean_arrival
+CLOCK]`` with ``-clock CLOCK -reference_pin [get_pins {PIN}]``. The pins
+are those that the mean-arrival rule picks on each release's routed tree
+with SS and FF loaded together (``scripts/reference_pins.tcl`` on the
+routed DEF and the flow's parasitics of run 20's build); each lies within
+about 1 ps of the mean at both corners there, and sign-off, which loads one
+corner at a time, may pick a neighbour of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - release
+     - mode
+     - ``clk``
+     - ``ring_clk``
+   * - 1.0
+     - func
+     - ``u_pack.tail_data[39]$_DFF_P_/CLK``
+     - ``u_ring.readback[57]$_DFF_P_/CLK``
+   * - 1.0
+     - shift
+     - ``u_iter.u_mul_den.partial_carry[32]$_DFF_P_/CLK``
+     - ``u_ring.packet_address[1]$_DFFE_PP_/CLK``
+   * - 1.1
+     - func
+     - ``u_pack.tail_data[35]$_DFF_P_/CLK``
+     - ``u_ring.readback[57]$_DFF_P_/CLK``
+   * - 1.1
+     - shift
+     - ``u_unpack.unp_seed_index[5]$_DFF_P_/CLK``
+     - ``u_ring.packet_word[30]$_DFFE_PP_/CLK``
+   * - 1.2
+     - func
+     - ``u_iter.u_mul_num.partial_sum[48]$_DFF_P_/CLK``
+     - ``u_ring.readback[57]$_DFF_P_/CLK``
+   * - 1.2
+     - shift
+     - ``u_pack.stage2_special_data[36]$_DFF_P_/CLK``
+     - ``u_ring.packet_word[33]$_DFFE_PP_/CLK``
+
+Release 1.3's files stand alone (design review C3): every sourced file is
+written in, and each port delay counts from one register clock pin of its
+routed tree, picked by the same rule, so that the budgets hold at every
+corner without a number taken at one of them. That register's clock lies
+up to 2.5 ps from the mean at sign-off's corners, so every port delay in
+these files is 5 ps stricter than its budget: maximum delays 5 ps longer,
+minimum delays 5 ps shorter. Sign-off reads these files as shipped.
 
 Release 1.1
 -----------
@@ -164,6 +243,111 @@ one file, with the crossings written in. In release 1.2 the single-issue
 bit is the register ``u_ring.single_issue``, whose crossing those files
 bound by name. The scan chains are the same nine, with lengths of the grade's
 own (Scan).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function at 900 MHz in a smaller site, the
+compact derivative: the same ports on the same edges in the same order,
+in a die of 130.680 x 87.750 um (11,467 um2, 10.4% below releases 1.0 to
+1.2), with a core of 128.520 x 85.590 um at the same 1.08 um margin.
+Clocks, budgets, resets, boot and scan procedures and the supply layers
+are release 1.1's; the netlist, placement, clock tree, routing and every
+view are its own. The sign-off command's frozen check compares its ports
+and pin order with release 1.0's routed database, and its die goal holds
+the outline exactly.
+
+Pins of release 1.3, by edge, placed by ``flow/pins.tcl`` on the new die
+(positions of the pin centres from the die's south-west corner, routed
+DEF of run 24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - ports
+     - edge
+     - layer
+     - positions
+   * - ``iss_*`` (140)
+     - west
+     - M4
+     - y = 45.036 to 85.548 um at a pitch of 0.291 um (six M4 tracks);
+       ``iss_valid`` at the top, ``iss_op_b[0]`` at 63.372 um
+   * - ``res_*`` (77)
+     - west
+     - M4
+     - y = 2.364 to 42.588 um at 0.529 um; ``res_ready`` at the bottom,
+       ``res_data[63]`` at 9.228 um
+   * - ``ring_*`` (22)
+     - north
+     - M5
+     - x = 3.468 to 20.268 um at 0.800 um, ``ring_in_valid`` first,
+       ``ring_out_data[7]`` last
+   * - ``clk``
+     - south
+     - M5
+     - x = 127.596 um
+   * - ``rst_n``, ``scan_en``
+     - south
+     - M5
+     - x = 3.564 and 4.572 um
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - M5
+     - x = 8.604 + 16.066 i and 9.612 + 16.066 i um, under the i-th
+       eighth of the core
+
+Supplies of release 1.3: 15 M9 straps of each net, 1.6 um wide at a pitch
+of 8.64 um (``VDD`` at x = 7.56 um, ``VSS`` at x = 3.24 um, then every
+8.64 um, the last ``VDD`` at 128.52 um and the last ``VSS`` at 124.20
+um), running from the south die edge to the north one, where the parent
+feeds them. At the workload's 23.4 mW at SS (37.2 mA at 0.63 V) each of
+the 30 strap ends of a net carries 1.24 mA on average, against 1.13 mA at
+the 32 ends of release 1.1; the largest current in one segment of the
+block's grid is 1.9 mA (``VSS``). The block's own drop, fed only at the
+strap ends, is 0.95% (``VSS``; ``VDD`` 0.78%), within its 1% share, and
+the parent keeps 2% between its bumps and the strap ends. The power, the
+currents and the drop rest on the SRAMs' typical-only view and are
+estimates.
+
+For the parent release 1.3 differs from release 1.1 in these figures (run
+24; the insertion delays by ``scripts/clock_report.tcl``, SRAM clock pins
+included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.3
+   * - die
+     - 138.240 x 92.610 um
+     - 130.680 x 87.750 um
+   * - ``clk`` insertion at SS, mean and latest
+     - 241.8, 257.5 ps
+     - 246.4, 255.3 ps
+   * - ``clk`` insertion at FF, mean and latest
+     - 142.7, 152.2 ps
+     - 145.3, 151.5 ps
+   * - power on the workload at SS (estimate)
+     - 22.7 mW
+     - 23.4 mW
+   * - static drop in the block, edge-fed (estimate)
+     - 0.77%
+     - 0.95%
+   * - register clock pins that the port delays count from (func)
+     - the mean, by the sign-off helper
+     - ``u_rem.a_special_data[57]$_DFF_P_/CLK``,
+       ``u_ring.readback[16]$_DFF_P_/CLK``
+   * - the same in shift
+     - the mean, by the sign-off helper
+     - ``u_unpack.unp_special_data[20]$_DFF_P_/CLK``,
+       ``u_ring.packet_word[15]$_DFFE_PP_/CLK``
+
+The scan chains are the same nine, 522 and 523 flops in the core chains
+and 235 in the ring chain (Scan).
 
 Footprint and keep-outs
 -----------------------
@@ -417,8 +601,10 @@ flop has only an inverted output, so the data inverts at every stage.
      - flops, release 1.0
      - flops, release 1.1
      - flops, release 1.2
+     - flops, release 1.3
    * - ``scan_in[i]`` to ``scan_out[i]``, i = 0, 2, 4 and 6
      - ``clk``
+     - 522 each
      - 522 each
      - 522 each
      - 522 each
@@ -427,13 +613,16 @@ flop has only an inverted output, so the data inverts at every stage.
      - 522 each
      - 522 each
      - 523 each
+     - 523 each
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
      - 523
      - 525
      - 523
+     - 523
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
+     - 523
      - 523
      - 523
      - 523
@@ -442,13 +631,15 @@ flop has only an inverted output, so the data inverts at every stage.
      - 234
      - 235
      - 235
+     - 235
 
 Data leaves a chain of odd length inverted: chains 3 and 7 in every
-release, chains 1 and 5 in release 1.2, and the ring chain in releases 1.1
-and 1.2.
+release, chains 1 and 5 in releases 1.2 and 1.3, and the ring chain in
+releases 1.1 to 1.3.
 
 ``make check-scan-sim`` shifts a pattern through every chain of the routed
-netlist, and ``make grade-1ghz-check-scan-sim`` through the grade's.
+netlist, ``make grade-1ghz-check-scan-sim`` through the grade's and ``make
+grade-compact-check-scan-sim`` through the compact derivative's.
 
 Spare cells
 -----------

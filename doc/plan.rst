@@ -692,3 +692,204 @@ price on SLVT leakage in synthesis, the 35% limit allowing about twice
 today's share; then the select registers replicated by synthesis for each
 multiplier; and last registering the x4 and x5 multiples, which is an RTL
 change with its own review.
+
+Compact derivative
+------------------
+
+Release 1.3 is an area-recovery derivative of release 1.1 for a parent with
+a smaller site: release 1.1's function at 900 MHz, implemented again from
+synthesis to GDS in a die 10.4% smaller, with the same ports on the same
+edges in the same order. The RTL and the testbench are release 1.1's patched
+copy, and every cycle figure and timing limit is release 1.1's: ``clk``
+1.111 ns, ``ring_clk`` 5.0 ns, shift 10 ns, the same uncertainties, derates
+and port budgets. Releases 1.0 to 1.2 keep their die. The derivative's
+limits are ``signoff/ddsu_compact.limits.toml``, release 1.1's with the die
+held exactly; its files are in ``grade/compact`` and it builds with
+``GRADE=compact`` (``make grade-compact-TARGET``).
+
+Outline
+~~~~~~~
+
+The SRAM row does not shrink with the die: four SRAMs of 16.72 x 42 um in
+two facing pairs with a 10.8 um channel each make a row 89.3 um wide, and
+93.7 x 44.2 um (4,139 um2) with halos. The standard cells' density is
+therefore counted over the core less that footprint (design review C1).
+Release 1.1 starts with 2,809 um2 of SRAM and 3,855 um2 of standard cells,
+which grow to 4,262 um2 after repair, the tree and spares; over release
+1.0's core less the SRAM row that is 47% at start and 52% after repair.
+
+The derivative is sized for 62% after repair: core = 4,139 + 4,262 / 0.62
+= 11,013 um2. Snapped to 2,380 sites and 317 rows, the core is 128.520 x
+85.590 um (11,000 um2, aspect 1.502); with release 1.0's margin of 1.08 um
+the die is 130.680 x 87.750 um (11,467 um2, aspect 1.489), 10.4% below
+release 1.0's 12,802 um2. The starting utilization is 60.6% (60.50%
+measured on the floorplan), and the cells' density is 56% at start and 62%
+after repair (52% and 57% were the channels counted as room). The die is
+locked exactly (design review C5), and the outline check holds the
+derivative to 60.6% within one point while releases 1.0 to 1.2 keep 54%
+(design review C2).
+
+Floorplan
+~~~~~~~~~
+
+Every placement of the floorplan is made by query from release 1.0's
+scripts on the new core, as for releases 1.0 to 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - on the compact die
+   * - SRAM sites
+     - the two facing pairs flush with the core's north edge, the bank
+       centred over the digit columns, x 34.78 to 124.08 um; halos 2.16
+       um, channels 10.8 um, each under a soft blockage that keeps logic
+       out and lets repair place buffers
+   * - west region
+     - the port band, 0.22 of the core (28.3 um), and the rows west of the
+       bank (about 33.7 um wide above the digit field): ring node,
+       handshake, unpack, pack, seed control and iteration control
+   * - digit field
+     - from the port band to 1 um inside the east core edge, and from 1 um
+       above the south core edge to 3 um below the SRAMs: 99.3 x 39.6 um
+   * - bands
+     - four equal bands of 9.89 um from north to south: numerator
+       multiplier, slot operands, denominator multiplier, remainder path
+       (46 um of height became 39.6 um)
+   * - column sites
+     - 24 columns at a pitch of 4.14 um, digit 0 at the west, each band's
+       registers of a column in a stack two a row at the band's middle
+   * - pins
+     - as release 1.0, spaced by ``flow/pins.tcl`` on the shorter edges:
+       the 140 issue pins in the north half of the west edge at 0.291 um,
+       six M4 tracks; the 77 result pins in its south half; the ring's 22
+       on the north edge west of the SRAMs; ``clk`` at the south-east
+       corner
+   * - spares
+     - 357 cells in 17 clusters, placed by the same rules
+
+The die's 30 M9 straps, where release 1.0 has 32, each carry more current,
+and the digit field loses 14% of its height while keeping its width, so
+the select lines and the digit-to-digit wires of each pass, which run
+east-west across every column of both multipliers, meet fewer horizontal
+tracks. Congestion was expected there, on the horizontal layers in the
+multipliers' and slot operands' bands, and the trial (below) found it.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid keeps its layers and its edge feed: M1 and M2 rails, M5 straps at
+1.92 um, M6, M7 and M8 straps, and M9 straps of 1.6 um at 8.64 um that run
+out to the north and south die edges, where the parent's M9 meets them.
+The macro grid's M5 straps cross each SRAM's M4 supply pins at its new
+site. The drop of release 1.0 (0.77%, an estimate) is almost all in the M9
+straps between their ends and the middle of the die: fed along their whole
+length, the block drops 0.19%. A strap fed at both ends with an even load
+drops in proportion to its current and its length. The derivative has 15
+straps of each net where release 1.0 has 16, so each carries 7% more of the
+same current (36 mA at SS over 30 strap ends, 1.2 mA each), over a length
+5% shorter; the drop was expected near 0.78%, within the block's 1% share
+of the 3% budget.
+
+The M6 straps are the one pitch derived again. In the trial each M6 strap
+left its gcell row some 13 of about 20 horizontal tracks, and horizontal
+tracks are what the digit field lacks (Closure, below). M6 only joins M7
+to M5 where they cross, so its straps go to twice the pitch, 8.64 um, and
+take 7% of M6 in place of 13%; the M7 straps above and the M5 straps
+below keep theirs. The strap ends are written again from the routed DEF
+by ``scripts/edge_sources.py`` for the sign-off configuration's sources:
+15 of each net, at both die edges.
+
+Clock and test
+~~~~~~~~~~~~~~
+
+The clock enters at the south-east corner; the tree keeps release 1.0's
+settings and budget (insertion at most 350 ps, skew 80 ps, port registers
+within 30 ps of the mean arrival), with no useful skew. Full scan keeps
+the chain count: eight core chains and the ring chain, stitched by
+location, with the shift simulation through every chain. The slice rule
+(every scripted register within 2 um of its site, on the routed design)
+and signals on M1 to M7 hold as in release 1.0.
+
+Constraints
+~~~~~~~~~~~
+
+The derivative's constraint files in ``grade/compact`` source release
+1.0's, whose clocks, budgets, exceptions and crossings are release 1.1's
+too, and add ``single_issue.sdc``: the single-issue bit bounded from the
+RTL register ``u_ring.single_issue`` to ``u_ring.u_enable_sync.stage0*`` by
+one core period, 1.111 ns, with no hold check, as in the 1.0 GHz grade
+(design review G1). No file is a copy of another.
+
+The hand-off constraints stand alone (design review C3):
+``scripts/handoff_sdc.py`` writes every sourced file in, and replaces each
+mean-arrival call by the clock pin of the register that the rule picks on
+the routed tree with SS and FF loaded together
+(``scripts/reference_pins.tcl``), so that every port delay counts from the
+same register at every corner. The derivative's sign-off reads these files
+(``grade/compact/handoff``), and make fails where the routed tree gives
+others.
+
+Closure
+~~~~~~~
+
+The trial (run 22, ``runs/r22-compact-trial.rst``) placed, clocked and
+routed release 1.1's netlist on the new die with release 1.0's settings.
+Timing was nearly met at every stage (setup +14.2 ps after global route,
+TNS 0, hold +20.0 ps); the cells' density was 62.8% of the room at global
+route; and 40 gcell edges were left one track over the horizontal
+capacity, all in the digit field, in the numerator multiplier's band (16)
+and the remainder path's (19). About 1,280 nets cross each north-south line
+in the middle of the field against some 1,330 horizontal tracks over its
+40 um: the field's horizontal tracks are about nine tenths used on average,
+so every local peak of pins or wires shows.
+
+Each change was then judged at global route (run 23,
+``runs/r23-compact-closure.rst``), over two placement draws where one run
+could not tell it from the spread. Kept, by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - change
+     - cause
+     - class
+   * - the placer judges routes with the router's layer adjustments
+       (``flow/placement.tcl`` as the placement hooks)
+     - it had judged them on the whole of M2, while the router holds back
+       56% of M2 for pin access
+     - horizontal overflow
+   * - the placer aims its swelling of cells at 0.7 of the routes'
+       capacity (``GLOBAL_PLACEMENT_ARGS``)
+     - repair adds about 7% of area after placement, most of it in the
+       multipliers' bands, and the placer's three rounds end some 10%
+       above their aim
+     - horizontal overflow
+   * - M6 straps at twice the pitch (``PDN_M6_PITCH``)
+     - each M6 strap left its gcell row some 13 of 20 horizontal tracks
+     - horizontal capacity
+   * - a one-site pad either side of the movable full adders and scan
+       flops (``PLACE_PAD_MASTERS``)
+     - the gcells over capacity held 2.8 and 1.7 times their share of
+       the cells, five signal pins each on a small footprint
+     - pin access on M2
+
+Tried and not kept, each recorded with its figures: a floorplan from the
+density map (bank flush east, narrower port band, bands sized by their
+cells), which filled the slot operands' band across every column; a wider
+or narrower digit field; M5 straps at twice the pitch; narrower M6 straps;
+M6 straps moved off the register stacks; synthesis at high effort. None
+moved the overflow beyond the spread between placement draws.
+
+With the kept settings the router leaves one gcell edge one track over the
+adjusted capacity in the remainder path's band, with free tracks, where the
+trial left 40, and ends its rounds because every such edge has free
+tracks. Detailed routing of run 24 routed it with no violation. Lifting the
+last edge needs more horizontal room in the field than this die leaves
+under the SRAM row, or fewer nets across it, which is the datapath's own
+wiring. Release 1.2's ten edges on M2 have the same cause at a lower
+density (52% after repair), with more cells in the multiple stage at 1.000
+ns. The first two kept changes above act on that cause, at some cost in
+wire; they were not tried on release 1.2, whose layout stays as released.

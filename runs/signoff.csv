@@ -36,6 +36,25 @@ ddsu_1ghz,setup_slack_ns,0.030523
 ddsu_1ghz,synth_cells,25652
 ddsu_1ghz,timed_endpoints,18410
 ddsu_1ghz,wire_length_um,204375
+ddsu_compact,bench_divide_interval_cycles,18.45
+ddsu_compact,bench_divide_latency_cycles,39
+ddsu_compact,bench_single_issue_interval_cycles,34
+ddsu_compact,bench_sqrt_latency_cycles,54
+ddsu_compact,bench_workload_end_ns,57026.8
+ddsu_compact,bench_workload_start_ns,54423.7
+ddsu_compact,cell_area_um2,4282.15
+ddsu_compact,core_area_um2,11000
+ddsu_compact,die_area_um2,11467.2
+ddsu_compact,excepted_endpoints,864
+ddsu_compact,exceptions,38
+ddsu_compact,hold_slack_ns,0.012968
+ddsu_compact,max_delays_ns,1.111
+ddsu_compact,period_ns,1.111
+ddsu_compact,power_mw,23.4134
+ddsu_compact,setup_slack_ns,0.048092
+ddsu_compact,synth_cells,25009
+ddsu_compact,timed_endpoints,18410
+ddsu_compact,wire_length_um,235815
 ddsu_single_issue,bench_divide_interval_cycles,18.45
 ddsu_single_issue,bench_divide_latency_cycles,39
 ddsu_single_issue,bench_single_issue_interval_cycles,34
