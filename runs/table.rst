@@ -221,3 +221,43 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r20-release.rst
+   * - 21
+     - 57cb7b3
+     - release 1.2 rebuilt to its ECO stage's GDS: routed DEF sum recorded in full, GDS equal to run 20's with the header dates zeroed
+     - as run 20
+     - 0
+     - as run 20
+     - as run 17
+     - not run
+     - 12,802
+     - r21-release-1.2-def.rst
+   * - 22
+     - 5382654, settings before closure
+     - compact derivative, trial on its die with release 1.0's settings: global route
+     - +14.2 (flow)
+     - 0
+     - +20.0 (flow)
+     - 40 edges one track over the adjusted capacity, none short of tracks
+     - not routed
+     - 11,467
+     - r22-compact-trial.rst
+   * - 23
+     - 5382654, settings as listed
+     - compact derivative, 14 closure steps judged at global route, most over two placement draws
+     - +13.0 to +26.4 (flow)
+     - 0
+     - +20.0 (flow)
+     - 91 down to 1 to 4
+     - not routed
+     - 11,467
+     - r23-compact-closure.rst
+   * - 24
+     - 5382654, 0fc410a
+     - compact derivative routed: GDS, ECO, full sign-off twice: FAIL on sdc (reference register up to 2.5 ps off the mean) and record, then PASS with --record and every own check
+     - +48.1
+     - 0
+     - +13.0
+     - 1 edge over the adjusted capacity, free tracks
+     - 0, 0
+     - 11,467
+     - r24-compact.rst
