@@ -11,6 +11,9 @@ threads=${EQUIV_THREADS:-8}
 wall=${EQUIV_WALL:-900}
 fault=${EQUIV_FAULT:-}
 root=$(cd "$(dirname "$0")/../.." && pwd)
+# EQUIV_SOURCE_DIR: a patched copy whose rtl/ and constraints the reference and the
+# synthesis stages are read from, as the copy's own synthesis reads them
+source_dir=$(cd "${EQUIV_SOURCE_DIR:-$root}" && pwd)
 libraries=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/lib/NLDM
 
 fail() {
@@ -30,7 +33,7 @@ mkdir -p "$2"
 work=$(realpath "$2")
 rm -rf "$work/in" "$work/synth" "$work/report.json" "$work/eqcheck.log" "$work/run.log"
 mkdir -p "$work/in" "$work/synth"
-cd "$root"
+cd "$source_dir"
 
 # libraries as synthesis reads them
 library_list=()
@@ -57,23 +60,23 @@ grep -E "^(x|z|undriven|full_case|parallel_case|latch|stop) " "$work/ref_finding
     | sed 's/^/equiv: reference finding: /' || true
 
 # stages as hints
-timeout 600 gatesyn tools/equiv/stages.tcl "$work/synth" "$digits" "$work/in/stages" > "$work/stages.log" 2>&1 \
+timeout 600 gatesyn "$root/tools/equiv/stages.tcl" "$work/synth" "$digits" "$work/in/stages" > "$work/stages.log" 2>&1 \
     || fail "synthesis with stages failed, see $work/stages.log"
 if [ -n "${EQUIV_SYNTH_NETLIST:-}" ] && ! cmp -s <(tail -n +2 "$EQUIV_SYNTH_NETLIST") <(tail -n +2 "$work/synth/ddsu.v"); then
     echo "equiv: the RTL no longer synthesizes to the flow's netlist, so the hints fit less and the RTL may be newer than the placement"
 fi
 
 # placed netlist and its copy
-timeout 600 env EQUIV_DB="$database" EQUIV_NETLIST="$work/in/placed.v" laypnr -exit tools/equiv/netlist.tcl \
+timeout 600 env EQUIV_DB="$database" EQUIV_NETLIST="$work/in/placed.v" laypnr -exit "$root/tools/equiv/netlist.tcl" \
     > "$work/netlist.log" 2>&1 || fail "netlist not written, see $work/netlist.log"
-python3 tools/equiv/netlist_copy.py "$work/in/placed.v" "$work/in/net.v" \
+python3 "$root/tools/equiv/netlist_copy.py" "$work/in/placed.v" "$work/in/net.v" \
     --drop-output scan_out --drop-output ring_scan_out ${fault:+--fault} \
     | sed 's/^/equiv: /' || fail "netlist copy not written"
 
 # job
 quoted=$(printf "'%s', " "${library_list[@]}")
 sed -e "s|@LIBRARIES@|${quoted%, }|" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
-    tools/equiv/job.yaml > "$work/job.yaml"
+    "$root/tools/equiv/job.yaml" > "$work/job.yaml"
 
 # only exit 0 passes, and a real fault can end as 2 (no answer)
 cd "$work"

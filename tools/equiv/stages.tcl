@@ -6,4 +6,4 @@ proc synthesize {args} {
     synthesize_without_stages {*}$args -stages $::stages_dir
 }
 set argv [list $output_dir $digits]
-source tools/synth.tcl
+source [file join [file dirname [info script]] .. synth.tcl]
