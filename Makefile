@@ -117,12 +117,13 @@ function-check-single_issue: eco-tree
 	signoff run signoff/ddsu_single_issue.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function-single_issue
 
 # the test command: the model and unit tests, then the function checks of the releases,
-# the grade and the compact derivative beside their flows through placement
+# the grade and the compact derivative beside their flows through placement, then the
+# equivalence of release 1.0's and the derivative's placed netlists and the early runs
 ci:
 	$(MAKE) --no-print-directory model-check unit-tests
 	$(MAKE) --no-print-directory -j 7 function-check function-check-single_issue function-check-1ghz function-check-compact \
 		ci-flow grade-1ghz-ci-flow grade-compact-ci-flow
-	$(MAKE) --no-print-directory equiv early grade-1ghz-early grade-compact-early
+	$(MAKE) --no-print-directory equiv grade-compact-equiv early grade-1ghz-early grade-compact-early
 
 
 include flow/backend.mk
