@@ -16,9 +16,10 @@ eight cores has one instance. Division uses Goldschmidt iteration from a
 root seed. doc/interface.rst specifies the ports. This page specifies the
 units, the number formats and their error bounds, the schedule, and the
 floorplan, clocking, power and timing budgets. Release 1.1 adds the
-single-issue mode, described under Single issue, and release 1.2 is a
-second implementation of release 1.1 at 1.0 GHz, described under 1.0 GHz
-grade.
+single-issue mode, described under Single issue, release 1.2 is a second
+implementation of release 1.1 at 1.0 GHz, described under 1.0 GHz grade,
+and release 1.3 implements release 1.1 again in a smaller die, described
+under Compact derivative.
 
 Units
 -----
@@ -743,12 +744,12 @@ scripts on the new core, as for releases 1.0 to 1.2:
      - on the compact die
    * - SRAM sites
      - the two facing pairs flush with the core's north edge, the bank
-       centred over the digit columns, x 34.78 to 124.08 um; halos 2.16
+       centred over the digit columns, x 34.99 to 124.34 um; halos 2.16
        um, channels 10.8 um, each under a soft blockage that keeps logic
        out and lets repair place buffers
    * - west region
      - the port band, 0.22 of the core (28.3 um), and the rows west of the
-       bank (about 33.7 um wide above the digit field): ring node,
+       bank (31.8 um wide to its halo, above the digit field): ring node,
        handshake, unpack, pack, seed control and iteration control
    * - digit field
      - from the port band to 1 um inside the east core edge, and from 1 um
@@ -790,7 +791,8 @@ drops in proportion to its current and its length. The derivative has 15
 straps of each net where release 1.0 has 16, so each carries 7% more of the
 same current (36 mA at SS over 30 strap ends, 1.2 mA each), over a length
 5% shorter; the drop was expected near 0.78%, within the block's 1% share
-of the 3% budget.
+of the 3% budget. Run 24 measured 0.78% on ``VDD`` and 0.95% on ``VSS``
+(estimates, on the typical-only SRAM view), after the M6 change below.
 
 The M6 straps are the one pitch derived again. In the trial each M6 strap
 left its gcell row some 13 of about 20 horizontal tracks, and horizontal
