@@ -87,6 +87,11 @@ the routed netlist (``runs/r24-signoff.txt``).
      - 0, 0
      - 0, 0
 
+The flow's scripted ECO stage (``flow/eco.tcl``) then ran its repair round
+on the routed database, as for releases 1.0 and 1.2: on the flow's own
+extraction, setup went from +32.19 to +32.26 ps and hold from +14.22 to
++17.15 ps, with no slew or capacitance miss left.
+
 Global route left one gcell edge one track over the adjusted capacity in
 the remainder path's band, with free tracks (``runs/r24-congestion.png``);
 detailed routing ended with no violation and sign-off's DRC found none.
