@@ -261,3 +261,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 11,467
      - r24-compact.rst
+   * - 25
+     - be5046c
+     - release 1.3: make signoff --release (four configurations; the 1.0, 1.1 and 1.2 sets equal to their manifests) and make handoff-1.3, clean checkout: PASS
+     - +31.6, +31.6, +30.5, +48.1
+     - 0
+     - +17.1, +17.3, +16.9, +13.0
+     - as runs 11, 17 and 24
+     - 0, 0
+     - 12,802; 11,467
+     - r25-release.rst
