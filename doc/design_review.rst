@@ -377,9 +377,13 @@ taken into the plan, and one was answered without a change.
        together, ``scripts/handoff_sdc.py`` writes every sourced file in,
        and make fails where the result differs from the committed copies
        in ``grade/compact/handoff``, which are the files that the
-       derivative's sign-off reads and the set ships.
-     - the derivative's sign-off on the shipped constraints; the
-       comparison in make's views step
+       derivative's sign-off reads and the set ships. The register lies up
+       to 2.5 ps from the mean at sign-off's corners, which first failed
+       sign-off's ``sdc`` check (run 24), so every port delay in these
+       files is 5 ps stricter than its budget.
+     - the derivative's sign-off on the shipped constraints (runs 24 and
+       25); the comparison in make's views step, which failed while the
+       committed copies were missing
    * - C4
      - A rebuilt GDS carries its merge date (run 19), so releases 1.0
        and 1.1 are judged through the full sums of their routed DEFs.
