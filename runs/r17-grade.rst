@@ -165,12 +165,18 @@ Other figures
      - 25.0 mW
      - 22.7 mW
    * - leakage of the standard cells at SS (estimate)
-     - 0.96 mW, 0.32 of it SLVT
-     - 0.78 mW, 0.14 of it SLVT
+     - 0.44 mW, 0.32 of it SLVT
+     - 0.26 mW, 0.14 of it SLVT
+   * - leakage of the four SRAMs at SS (estimate)
+     - 0.52 mW
+     - 0.52 mW
 
 Power and drop include the SRAMs at 1.5 mW each, as the limits take
-them, and rest on the typical-only SRAM view. Leakage is summed from the
-sign-off run's ``power/instances.tsv``; release 1.1's from run 16's.
+them, and rest on the typical-only SRAM view. The leakage rows are summed
+over the instances in the report by instance (``power/instances.tsv``) of
+run 25's sign-off, which rebuilt both configurations with the figures of
+runs 18 and 15. The sign-off report's own leakage figure (0.96 and
+0.78 mW) also counts the SRAMs.
 
 The grid's strap ends are those of release 1.0: ``scripts/edge_sources.py``
 on the grade's routed DEF writes the same 64 points as on release 1.0's,
