@@ -29,7 +29,9 @@ key = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
 SYNTH_INPUTS ?= $(RTL) $(FLOW_SDC) $(CROSSINGS_SDC_FILE) tools/synth.tcl tools/tools.mk
 SYNTH_KEY := $(call key,$(DIGITS_PER_PASS) $(SYNTH_SETTINGS),$(SYNTH_INPUTS))
 FLOOR_KEY := $(call key,$(SYNTH_KEY),$(FLOW_CONFIG_FILES) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl tools/write_def.tcl)
-GLOBAL_KEY := $(call key,$(FLOOR_KEY),flow/slice.tcl flow/layers.tcl flow/placement.tcl flow/checks.tcl)
+# GLOBAL_EXTRA_INPUTS: hooks of a configuration's own that run before global placement
+GLOBAL_EXTRA_INPUTS ?=
+GLOBAL_KEY := $(call key,$(FLOOR_KEY),flow/slice.tcl flow/layers.tcl flow/placement.tcl flow/checks.tcl $(GLOBAL_EXTRA_INPUTS))
 PLACE_KEY := $(call key,$(GLOBAL_KEY),flow/report.tcl tools/run_on_db.tcl)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_KEY)
@@ -133,6 +135,7 @@ include eco/single_issue/rules.mk
 include grade/rules.mk
 include grade/1ghz/rules.mk
 include grade/compact/rules.mk
+include grade/lowpower/rules.mk
 include flow/handoff.mk
 
 # every configuration, one whole sign-off run at a time. Releases 1.0 to 1.2
