@@ -20,8 +20,8 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 UNIT_DIR := $(CHECKS_DIR)/units
 UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset
-unit-tests: unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset
+.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower
+unit-tests: unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower
 
 # the mixed vectors under back-pressure, timed against the cycle model, then the
 # directed vectors with q checked against the datapath model
@@ -66,6 +66,17 @@ unit-edge-single_issue: eco-tree
 		+stimulus=$(UNIT_DIR)/edge-single_issue/stimulus.hex > $(UNIT_DIR)/edge-single_issue/sim.log 2>&1 \
 		|| { tail -20 $(UNIT_DIR)/edge-single_issue/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/edge-single_issue/sim.log
+
+# the low-power build's seed unit, whose SRAM clocks are gated by their enables
+LOWPOWER_RTL := build/grade-lowpower/tree/rtl
+
+unit-seed-lowpower:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE=lowpower grade-tree
+	mkdir -p $(UNIT_DIR)/seed-lowpower
+	$(UNIT_SIM) tests/units/seed_tb.sv $(LOWPOWER_RTL)/ddsu_seed.v $(LOWPOWER_RTL)/ddsu_seed_ram.v \
+		$(LOWPOWER_RTL)/ddsu_ram_clock_gate.v tb/models/fakeram_256x64.v $(KIT_CELLS) --top seed_tb \
+		> $(UNIT_DIR)/seed-lowpower/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/seed-lowpower/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/seed-lowpower/sim.log
 
 unit-ring:
 	mkdir -p $(UNIT_DIR)/ring
