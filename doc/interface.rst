@@ -11,6 +11,12 @@ Release 1.1 differs from release 1.0 only in bit 1 of the control register
 (single issue) and bit 6 of the status word. Where a rule holds for one
 release only, the release is named.
 
+Releases 1.2 to 1.4 are release 1.1 implemented again, and everything on
+this page holds for them as for release 1.1. Release 1.4, the low-power
+build, clocks each seed SRAM only in the cycles that access it. No port,
+register, cycle figure or reset behaviour changes, and the SRAMs' clocking
+cannot be seen at the ports.
+
 Ports
 -----
 
