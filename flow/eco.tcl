@@ -42,10 +42,22 @@ file delete $report
 eco_figures before
 
 # placement and pins before the repair
+# A power recovery (ECO_RECOVER_MARGIN) swaps cells to a higher threshold
+# voltage, which keeps their footprint and pins, so those cells are compared
+# without the flavour and keep their place and wires.
+set recover [env_var_exists_and_non_empty ECO_RECOVER_MARGIN]
+proc eco_cell {inst} {
+  global recover
+  set master [[$inst getMaster] getName]
+  if {$recover} {
+    regsub {_(L|R|SL)$} $master {} master
+  }
+  return [list $master {*}[$inst getLocation]]
+}
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set cells [$inst getName] [eco_cell $inst]
 }
 set pins {}
 foreach net [$block getNets] {
@@ -55,6 +67,53 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
   }]]
+}
+
+# power recovery
+# With ECO_RECOVER_MARGIN set, each SLVT cell and then each LVT cell whose
+# output keeps that much setup slack on the extracted wires moves to the next
+# higher threshold voltage, most slack first; a swap that leaves less is taken
+# back. Clock tree cells and the SRAMs are left as they are.
+proc eco_cell_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+      return -1e30
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+if {$recover} {
+  set margin $::env(ECO_RECOVER_MARGIN)
+  foreach {from to} {SL L L R} {
+    set candidates {}
+    foreach cell [get_cells *] {
+      set master [get_property $cell ref_name]
+      if {[get_property $cell is_memory] || ![regexp "^(.*_ASAP7_75t_)$from\$" $master -> stem]} continue
+      set target [get_lib_cells -quiet */$stem$to]
+      set slack [eco_cell_slack $cell]
+      if {$target eq "" || $slack < $margin || $slack > 1e20} continue
+      lappend candidates [list $cell $master [get_name [lindex $target 0]] $slack]
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 3 $candidates] {
+      lassign $candidate cell master target
+      if {[eco_cell_slack $cell] < $margin} continue
+      replace_cell $cell $target
+      if {[eco_cell_slack $cell] < $margin} {
+        replace_cell $cell $master
+      } else {
+        incr swapped
+      }
+    }
+    puts "eco: $swapped of [llength $candidates] cells from $from to $to"
+  }
+  eco_figures power
 }
 
 # repair
@@ -86,8 +145,7 @@ if {$hold_missed} {
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [eco_cell $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
