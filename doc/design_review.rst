@@ -414,3 +414,34 @@ taken into the plan, and one was answered without a change.
        from 11,467 to 11,468 for 130.680 x 87.750 um.
      - the sign-off goal on ``die_area_um2`` in every run of the
        derivative
+   * - P1
+     - The plan gated each SRAM's clock with ``ddsu_clock_gate``'s ICGx1.
+       The tree builder buffers no net with one sink, so the ICGx1 drives
+       the 25 fF clock pin alone: about 220 ps of rising slew at TT against
+       the 60 ps that sign-off allows, and 357 ps of slew and 179 ps of
+       delay at SS, beyond the 227 ps where the SRAM view's tables end.
+       With the gate's clock pin balanced to the mean arrival, the SRAM pin
+       arrives some 180 ps late: insertion and skew both fail, the SRAM
+       read paths lose that much and hold worsens on the SRAM inputs.
+     - high
+     - The SRAM gate is an ICGx8DC behind its own wrapper
+       (``ddsu_ram_clock_gate``), kept as instantiated, placed at the SRAM
+       by query; the tree builder taps its clock pin earlier by the time
+       behind it; the SRAM clock pins are in the clock report with their
+       arrival and slew at SS and FF.
+     - the clock report of every build of release 1.4 and sign-off's
+       slew and clock checks (runs 26 and 27)
+   * - P2
+     - The plan expected 13.2 mW from a logic spread of a few percent
+       between implementations. Release 1.3, the same RTL implemented
+       again at 900 MHz, drew 23.41 mW against release 1.1's 22.74 mW; the
+       SRAMs' share is fixed, so its logic drew 0.67 mW (10%) more, which
+       on the gated design gives 13.9 mW against the 14.0 mW goal.
+     - medium
+     - The goal stays at 14.0 mW, and the estimate is stated as 13.2 to
+       13.9 mW. Power is measured on the first routed build, before the
+       rest of the closure; logic power above release 1.1's is recovered
+       where the report by instance shows it, and any further RTL gate is
+       read by one reviewer before it goes in.
+     - sign-off's power figure on the first routed build (run 26) and on
+       the release run

@@ -895,3 +895,121 @@ wiring. Release 1.2's ten edges on M2 have the same cause at a lower
 density (52% after repair), with more cells in the multiple stage at 1.000
 ns. The first two kept changes above act on that cause, at some cost in
 wire; they were not tried on release 1.2, whose layout stays as released.
+
+Low-power build
+---------------
+
+Release 1.4 is release 1.1's function at 900 MHz in release 1.1's site,
+with each seed SRAM clocked only in the cycles that access it. It is a
+drop-in replacement for release 1.1: the same ports, pins, pin order,
+outline, grid feed, timing limits and cycle figures. The RTL and the
+testbench are release 1.1's patched copy with one further patch
+(``grade/lowpower/rtl.patch``), which make applies to a copy, so that
+``rtl/`` and the single-issue patch stay as released. The build's limits
+are ``signoff/ddsu_lowpower.limits.toml``, release 1.1's with ``power_mw``
+at most 14.0; its files are in ``grade/lowpower`` and it builds with
+``GRADE=lowpower`` (``make grade-lowpower-TARGET``).
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes power at SS on the workload's back-to-back divides, 2,343
+cycles (2,603 ns), with the activity of the routed netlist's simulation and
+1.5 mW added for each SRAM by the limits. Release 1.1's figures, from the
+sign-off of run 25 and its report by instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - SRAMs, four at 4.05 mW
+     - 16.20
+   * - registers (4,450 flops)
+     - 2.52
+   * - clock tree buffers
+     - 0.89
+   * - clock gates (20)
+     - 0.01
+   * - combinational cells
+     - 3.13
+   * - total
+     - 22.75
+
+Each SRAM's 4.05 mW is 2.42 mW of internal power on its clock pin, 0.13 mW
+of leakage and the 1.5 mW of the limits. The SRAM view charges 1.345 pJ on
+every edge of ``clk``, rising and falling, whatever ``ce_in`` holds, and
+each SRAM's clock pin saw all 2,343 rising edges of the window, while the
+window holds 127 seed lookups (each reads one SRAM) and no table transfer.
+The SRAMs' clock pins alone take 9.69 mW, 43% of the block. Standard
+cells leak 0.26 mW of the 0.78 mW of leakage.
+
+The change
+~~~~~~~~~~
+
+The power report is the reason for an RTL change after freeze.
+``ddsu_seed_ram`` puts a clock gate (``ddsu_ram_clock_gate``) in front of
+the macro's ``clk``, enabled by the wrapper's existing ``ram_enable``, which
+is the unit's chip enable for that SRAM with ``scan_en`` low. The SRAM then
+sees exactly one rising edge for each access to it and none otherwise.
+Nothing else in the RTL changes.
+
+The gate's latch passes ``ram_enable`` while ``clk`` is low, so an access
+set up by the registers at one edge clocks the SRAM at the next, as the
+chip enable alone did. The enable comes from ``lookup_valid``, which the
+core reset clears, and from the table access, whose registers the table
+reset clears, so a reset of either domain stops the SRAM clock exactly as
+it stopped the accesses. The test input of the gate is tied low: the SRAMs
+are on no scan chain, ``ram_enable`` is low while ``scan_en`` is high, and
+shift therefore neither clocks the SRAMs nor charges their clock power.
+Unlike the other clock gates, these stay closed in shift.
+
+The gate drives the SRAM's 25 fF clock pin alone, and the tree builder
+buffers no net with one sink, so the gate needs the drive itself (design
+review P1). ICGx1 gives about 220 ps of rising slew at TT there, ICGx4
+about 64 ps, both over the 60 ps that sign-off allows at clock pins.
+ICGx8DC gives 33 ps at TT and 53 ps at SS into 27 fF, with 50 ps of delay
+at SS. Synthesis and repair keep it as instantiated, since every ICG cell
+is on the dont-use list.
+
+Clock branch
+~~~~~~~~~~~~
+
+Each SRAM's clock pin lies at the top of its channel, and the rows stop at
+the SRAM row, so the closest sites are at the channel's mouth, on the first
+row below the SRAM's halo. ``flow/ram_gates.tcl`` finds each SRAM and the
+gate that drives its clock pin by query, and fixes the gate there, on the
+pin's side of the channel, before global placement. The gated net runs
+about 44 um up the channel.
+
+The tree builder takes each gate's clock pin as a leaf and balances the
+time behind it, the gate's delay and its net, with the registers, so the
+gate's clock pin is tapped earlier by that delay. The SRAM clock pins join
+the clock report, which gives each one's arrival and slew at SS and FF.
+
+Timing
+~~~~~~
+
+The gate's enable starts at ``lookup_valid``, ``lookup_index[9:8]``,
+``table_request``, ``table_pending`` and ``table_address[9:8]``, and passes
+a few gates to the latch. Its setup is checked at the
+gate's clock pin, which the tree reaches one gate delay before the
+registers, and it keeps most of a period. The SRAM read paths keep the
+slack of release 1.1 within the few picoseconds by which the SRAM pins
+arrive early (estimates on the typical-only view). Hold at the SRAM
+inputs is checked against the SRAM clock as built and repaired as usual.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Gating removes the 9.69 mW of SRAM clock power and keeps one rising and
+one falling edge for each access: 127 accesses in the window give 0.13 mW.
+The four gates, clocked every cycle, draw about 5 uW in all, and the SRAM
+clock nets no longer switch every cycle. With release 1.1's logic at 6.54
+mW this gives 22.75 - 9.69 + 0.13 = 13.2 mW. Release 1.3, the same RTL
+implemented again, drew 0.67 mW more in its logic, which would give 13.9
+mW (design review P2). The estimate is 13.2 to 13.9 mW against the limit of
+14.0 mW, so power is measured on the first routed build, before the rest
+of the closure, and logic power above release 1.1's is recovered where the
+report by instance shows it. Static drop falls with the current; the goal
+stays at the block's 1% share.
