@@ -88,3 +88,27 @@ unit-reset:
 	$(UNIT_SIM) tests/units/reset_tb.sv $(wildcard rtl/*.v) tb/models/fakeram_256x64.v $(KIT_CELLS) \
 		--top reset_tb --seed 1 +seed_table=model/seed_table.hex > $(UNIT_DIR)/reset/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/reset/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/reset/sim.log
+
+# power of a routed design with the unit idle, from the netlist's activity in the
+# workload run; IDLE_WINDOW=workload takes the bench's throughput window instead, as a
+# check against sign-off's figure
+IDLE_NETLIST ?= $(SI_RESULTS)/6_final.v
+IDLE_DEF ?= $(SI_RESULTS)/6_final.def
+IDLE_SPEF ?= build/signoff/ddsu_single_issue/parasitics/SS.spef
+IDLE_SDC ?= eco/single_issue/func.sdc
+IDLE_DIR ?= $(CHECKS_DIR)/idle_power
+IDLE_WINDOW ?= idle
+IDLE_THREADS ?= 4
+
+.PHONY: idle-power
+idle-power: eco-tree
+	@for file in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF) $(IDLE_SDC); do \
+		test -f $$file || { echo "idle-power: missing $$file" >&2; exit 1; }; \
+	done
+	SIM_THREADS=$(IDLE_THREADS) BENCH_DIR=$(CURDIR)/$(SI_BUILD)/tb tools/sim/idle_activity.sh $(IDLE_NETLIST) $(IDLE_DIR) $(IDLE_WINDOW)
+	$(ORFS) FLOW_VARIANT=$(SI_NAME) OPENROAD_EXE=$(STA_EXE) NUM_CORES=$(IDLE_THREADS) LOG_DIR=$(abspath $(IDLE_DIR)) \
+		run RUN_SCRIPT=$(CURDIR)/scripts/idle_power.tcl RUN_LOG_NAME_STEM=idle_power TIMING_CORNER=SS \
+		'LIBS_SS=$$(SLOW_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
+		DESIGN=$(abspath $(IDLE_DEF)) SPEF=$(abspath $(IDLE_SPEF)) SDC=$(IDLE_SDC) LIMITS=signoff/ddsu.limits.toml \
+		ACTIVITY=$(abspath $(IDLE_DIR))/activity.txt WINDOW=$(abspath $(IDLE_DIR))/window.txt \
+		REPORT=$(abspath $(IDLE_DIR))/power.txt
