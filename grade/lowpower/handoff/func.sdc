@@ -35,8 +35,8 @@ set_load 5 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers
 # (/opt/signoff/sdc.tcl is not needed: the reference pins below stand for the mean arrival)
-set core_edge [list -clock clk -reference_pin [get_pins {u_pack.tail_tag\[0\]$_DFF_P_/CLK}]]
-set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring.readback\[10\]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {u_iter.special_data_1\[43\]$_DFF_P_/CLK}]]
+set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring.readback\[18\]$_DFF_P_/CLK}]]
 
 # issue port
 set issue_inputs [get_ports {iss_valid iss_op_a[*] iss_op_b[*] iss_sqrt iss_rm[*] iss_tag[*]}]

@@ -34,8 +34,8 @@ set_load 5 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers
 # (/opt/signoff/sdc.tcl is not needed: the reference pins below stand for the mean arrival)
-set core_edge [list -clock clk -reference_pin [get_pins {u_unpack.stage_normal_a\[7\]$_DFF_P_/CLK}]]
-set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring.byte_index\[2\]$_DFFE_PP_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {u_unpack.unp_den\[63\]$_DFF_P_/CLK}]]
+set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring.readback_valid$_DFFE_PP_/CLK}]]
 
 # functional ports keep their budgets, though shift does not use them
 
