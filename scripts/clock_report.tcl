@@ -106,12 +106,13 @@ foreach row [lsort -real -index 2 $rows] {
     puts [format "%-60s %-8s %9.1f %9.1f" {*}$row]
 }
 
-# slew at the SRAM clock pins, rise and fall, early:late, by corner
-foreach row $rows {
-    if {[lindex $row 1] ne "macro"} continue
-    foreach corner $corners {
-        puts -nonewline "$corner slew "
-        report_slews -scenes $corner -digits 1 [get_pins [lindex $row 0]]
+# slew at the SRAM clock pins, by corner
+foreach corner $corners {
+    puts "slew at the macro clock pins, $corner, rise and fall, early:late (ps)"
+    foreach row $rows {
+        if {[lindex $row 1] eq "macro"} {
+            report_slews -scenes $corner -digits 1 [get_pins [lindex $row 0]]
+        }
     }
 }
 
