@@ -55,6 +55,25 @@ ddsu_compact,setup_slack_ns,0.048092
 ddsu_compact,synth_cells,25009
 ddsu_compact,timed_endpoints,18410
 ddsu_compact,wire_length_um,235815
+ddsu_lowpower,bench_divide_interval_cycles,18.45
+ddsu_lowpower,bench_divide_latency_cycles,39
+ddsu_lowpower,bench_single_issue_interval_cycles,34
+ddsu_lowpower,bench_sqrt_latency_cycles,54
+ddsu_lowpower,bench_workload_end_ns,57026.8
+ddsu_lowpower,bench_workload_start_ns,54423.7
+ddsu_lowpower,cell_area_um2,4242.24
+ddsu_lowpower,core_area_um2,12308.4
+ddsu_lowpower,die_area_um2,12802.4
+ddsu_lowpower,excepted_endpoints,864
+ddsu_lowpower,exceptions,38
+ddsu_lowpower,hold_slack_ns,0.012489
+ddsu_lowpower,max_delays_ns,1.111
+ddsu_lowpower,period_ns,1.111
+ddsu_lowpower,power_mw,12.9966
+ddsu_lowpower,setup_slack_ns,0.032933
+ddsu_lowpower,synth_cells,25001
+ddsu_lowpower,timed_endpoints,18122
+ddsu_lowpower,wire_length_um,201603
 ddsu_single_issue,bench_divide_interval_cycles,18.45
 ddsu_single_issue,bench_divide_latency_cycles,39
 ddsu_single_issue,bench_single_issue_interval_cycles,34

@@ -271,3 +271,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802; 11,467
      - r25-release.rst
+   * - 26
+     - f5051db
+     - low-power build, first routed build with release 1.0's settings, full sign-off: 13.375 mW, FAIL on frozen (release 1.0 not built) and record only; global-route trials of placement settings
+     - +34.4
+     - 0
+     - +12.3
+     - 18 edges over the adjusted capacity, free tracks
+     - 0, 0
+     - 12,802
+     - r26-lowpower-first.rst
+   * - 27
+     - dd0d911, 2337c4e
+     - low-power build with its closure settings (placer aim 0.85, threshold voltages recovered by slack in the ECO stage), full sign-off twice: 12.997 mW, PASS with --record and every own check
+     - +32.9
+     - 0
+     - +12.5
+     - 6 edges over the adjusted capacity, free tracks
+     - 0, 0
+     - 12,802
+     - r27-lowpower.rst
