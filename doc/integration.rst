@@ -16,10 +16,11 @@ Hand-off set
 ------------
 
 ``make signoff`` from a clean checkout signs off every release and writes
-the sets of releases 1.1 and 1.0 into ``build/handoff/`` and
-``build/handoff-1.0/``, which it compares with the sets that run 15
-released. ``make handoff-1.2`` then writes the 1.0 GHz grade's set into
-``build/handoff-1.2/`` (Releases, below). Each copies what the flow and its views stage made from
+the sets of releases 1.0 to 1.3 into ``build/handoff-1.0/``,
+``build/handoff/`` (release 1.1), ``build/handoff-1.2/`` and
+``build/handoff-1.3/``, which it compares with the sets that runs 15, 20
+and 25 released. ``make handoff-1.4`` then writes the low-power build's
+set into ``build/handoff-1.4/`` (Releases, below). Each copies what the flow and its views stage made from
 that release's signed-off database and adds nothing of its own but the
 manifest. It refuses to write the set unless the sign-off
 report of the same build exists, is newer than the GDS and judged exactly
@@ -349,6 +350,96 @@ included):
 The scan chains are the same nine, 522 and 523 flops in the core chains
 and 235 in the ring chain (Scan).
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.1's function at 900 MHz in release 1.1's site,
+the low-power build: each seed SRAM is clocked only in the cycles that
+access it. It drops into release 1.1's place with no change to the
+parent: the die, the core, the pins with their layers, places and order,
+the supply straps and their ends on the north and south edges, the port
+budgets, the cycle figures and the boot, reset and scan procedures are
+release 1.1's. The sign-off command's frozen check compares its ports,
+pins, pin order and outline with release 1.0's routed database. Inside
+the block the netlist, placement, clock tree and routing are its own, so
+its netlist, GDS, parasitics and timing models replace release 1.1's
+whole. Its constraints stand alone, as release 1.3's, with every port
+delay counted from one register clock pin of its routed tree and 5 ps
+stricter than the budget (Constraints of each set).
+
+Power at SS, with 1.5 mW for each SRAM as the limits take it (run 27;
+estimates on the SRAMs' typical-only view). The workload is the
+back-to-back divides of the workload run; idle is the same analysis over
+32 cycles of that run with the tables loaded, no operation in flight and
+both clocks running (``make idle-power``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - release 1.1
+     - release 1.4
+     - eight of 1.1
+     - eight of 1.4
+   * - workload
+     - 22.7 mW
+     - 13.0 mW
+     - 182.0 mW
+     - 104.0 mW
+   * - idle (estimate)
+     - 19.2 mW
+     - 9.4 mW
+     - 153.3 mW
+     - 75.1 mW
+   * - of which the SRAMs' allowance
+     - 6.0 mW
+     - 6.0 mW
+     - 48.0 mW
+     - 48.0 mW
+
+At the workload's 13.0 mW (20.6 mA at 0.63 V) each of the 32 strap ends
+of a net carries 0.64 mA on average, against 1.13 mA in release 1.1, and
+the block's own drop is 0.41% on ``VSS`` and 0.37% on ``VDD``, against
+0.77%.
+
+For the parent release 1.4 differs from release 1.1 in these figures only
+(run 27; the insertion delays by ``scripts/clock_report.tcl``, SRAM clock
+pins included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.4
+   * - ``clk`` insertion at SS, mean and latest
+     - 241.8, 257.5 ps
+     - 251.7, 263.0 ps
+   * - ``clk`` insertion at FF, mean and latest
+     - 142.7, 152.2 ps
+     - 147.3, 155.2 ps
+   * - power on the workload at SS (estimate)
+     - 22.7 mW
+     - 13.0 mW
+   * - static drop in the block, edge-fed (estimate)
+     - 0.77%
+     - 0.41%
+   * - register clock pins that the port delays count from (func)
+     - the mean, by the sign-off helper
+     - ``u_iter.special_data_1[43]$_DFF_P_/CLK``,
+       ``u_ring.readback[18]$_DFF_P_/CLK``
+   * - the same in shift
+     - the mean, by the sign-off helper
+     - ``u_unpack.unp_den[63]$_DFF_P_/CLK``,
+       ``u_ring.readback_valid$_DFFE_PP_/CLK``
+
+The SRAMs' clock gates are closed while ``scan_en`` is high, unlike the
+other clock gates, so shifting does not clock the SRAMs (Scan). The scan
+chains are nine, 522 and 523 flops in the core chains and 235 in the ring
+chain.
+
 Footprint and keep-outs
 -----------------------
 
@@ -590,7 +681,9 @@ synchronizers is a scan flop, stitched by place into nine chains. No chain
 crosses a clock. The tester holds both reset pins high and ``scan_en``
 high while shifting at 100 MHz on both clocks (the ``shift`` mode). The
 clock gates are open while ``scan_en`` is high and the SRAM chip enables
-are forced low, so shifting neither reads nor writes the tables. The scan
+are forced low, so shifting neither reads nor writes the tables. In
+release 1.4 the SRAMs' own clock gates take those chip enables, so they
+stay closed and the SRAMs see no clock edge while shifting. The scan
 flop has only an inverted output, so the data inverts at every stage.
 
 .. list-table::
@@ -602,8 +695,10 @@ flop has only an inverted output, so the data inverts at every stage.
      - flops, release 1.1
      - flops, release 1.2
      - flops, release 1.3
+     - flops, release 1.4
    * - ``scan_in[i]`` to ``scan_out[i]``, i = 0, 2, 4 and 6
      - ``clk``
+     - 522 each
      - 522 each
      - 522 each
      - 522 each
@@ -614,14 +709,17 @@ flop has only an inverted output, so the data inverts at every stage.
      - 522 each
      - 523 each
      - 523 each
+     - 523 each
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
      - 523
      - 525
      - 523
      - 523
+     - 523
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
+     - 523
      - 523
      - 523
      - 523
@@ -632,14 +730,16 @@ flop has only an inverted output, so the data inverts at every stage.
      - 235
      - 235
      - 235
+     - 235
 
 Data leaves a chain of odd length inverted: chains 3 and 7 in every
-release, chains 1 and 5 in releases 1.2 and 1.3, and the ring chain in
-releases 1.1 to 1.3.
+release, chains 1 and 5 in releases 1.2 to 1.4, and the ring chain in
+releases 1.1 to 1.4.
 
 ``make check-scan-sim`` shifts a pattern through every chain of the routed
-netlist, ``make grade-1ghz-check-scan-sim`` through the grade's and ``make
-grade-compact-check-scan-sim`` through the compact derivative's.
+netlist, ``make grade-1ghz-check-scan-sim`` through the grade's, ``make
+grade-compact-check-scan-sim`` through the compact derivative's and ``make
+grade-lowpower-check-scan-sim`` through the low-power build's.
 
 Spare cells
 -----------

@@ -1013,3 +1013,41 @@ mW (design review P2). The estimate is 13.2 to 13.9 mW against the limit of
 of the closure, and logic power above release 1.1's is recovered where the
 report by instance shows it. Static drop falls with the current; the goal
 stays at the block's 1% share.
+
+Closure
+~~~~~~~
+
+The first routed build (run 26, ``runs/r26-lowpower-first.rst``) used
+release 1.0's settings unchanged and drew 13.375 mW, within the goal. Its
+logic drew 6.73 mW against release 1.1's 6.54 mW, and the report by
+instance put the difference in the threshold voltages: the repair at
+global route left 16.3% of the cells SLVT, where release 1.0 has 8.9%,
+while the wire and the clock tree drew no more. Two changes were kept
+(run 27, ``runs/r27-lowpower.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - change
+     - cause
+     - class
+   * - the ECO stage moves each SLVT cell, then each LVT cell, whose
+       output keeps 25 ps of setup slack on the extracted wires to the next
+       higher threshold voltage, most slack first
+       (``ECO_RECOVER_MARGIN``)
+     - 16.3% SLVT, most of it on paths with slack to spare; the swap keeps
+       each cell's footprint and pins, so no wire changes
+     - logic power
+   * - the placer judges routes with the router's layer adjustments and
+       aims at 0.85 of their capacity
+     - 32 gcell edges over the adjusted capacity on M2 at global route;
+       12 with this aim, for the same wire, where clearing them all took
+       15% more wire
+     - horizontal overflow
+
+With them the block draws 12.997 mW, its logic 6.35 mW with 4.0% SLVT,
+and sign-off passes with +32.9 ps of setup at SS and +12.5 ps of hold at
+FF. Six gcell edges stay over the adjusted capacity after the router's
+rounds, all with free tracks, and detailed routing is clean. No further
+RTL gate was needed: the registers' power is release 1.1's.
