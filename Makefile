@@ -126,7 +126,7 @@ ci:
 	$(MAKE) --no-print-directory model-check unit-tests
 	$(MAKE) --no-print-directory -j 9 function-check function-check-single_issue function-check-1ghz function-check-compact \
 		function-check-lowpower ci-flow grade-1ghz-ci-flow grade-compact-ci-flow grade-lowpower-ci-flow
-	$(MAKE) --no-print-directory equiv grade-compact-equiv grade-lowpower-equiv early grade-1ghz-early grade-compact-early \
+	$(MAKE) --no-print-directory -j 4 equiv grade-compact-equiv grade-lowpower-equiv early grade-1ghz-early grade-compact-early \
 		grade-lowpower-early
 
 
