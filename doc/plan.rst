@@ -1048,6 +1048,6 @@ while the wire and the clock tree drew no more. Two changes were kept
 
 With them the block draws 12.997 mW, its logic 6.35 mW with 4.0% SLVT,
 and sign-off passes with +32.9 ps of setup at SS and +12.5 ps of hold at
-FF. Six gcell edges stay over the adjusted capacity after the router's
-rounds, all with free tracks, and detailed routing is clean. No further
+FF. One gcell edge stays one track over the adjusted capacity at the end
+of global route, with free tracks, and detailed routing is clean. No further
 RTL gate was needed: the registers' power is release 1.1's.

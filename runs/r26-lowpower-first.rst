@@ -29,8 +29,9 @@ Size and timing by stage
        clock gates up to 123.7 ps before the last register, the SRAM
        gates' share of that being the time behind them
    * - global route
-     - 32 gcell edges over the adjusted capacity on M2 (at most 2 tracks,
-       all with free tracks); wire 260,259 um
+     - 32 gcell edges over the adjusted capacity on M2 after the first
+       routes (at most 2 tracks each), 18 at the end, all with free tracks;
+       wire 260,259 um
    * - detailed route
      - no violation
    * - ECO stage
@@ -128,7 +129,8 @@ Congestion, judged at global route
 
 Each setting ran to global route on its own placement, with the
 placement draw changed where one run could not tell a change from the
-spread (``-random_seed 2``):
+spread (``-random_seed 2``). Edges are counted after the first routes,
+before repair:
 
 .. list-table::
    :header-rows: 1

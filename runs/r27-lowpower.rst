@@ -27,7 +27,8 @@ Stages
        +20.0 ps after its repair
    * - global route
      - 12 gcell edges over the adjusted capacity after the first routes,
-       6 after the router's rounds, all with free tracks; wire 258,846 um;
+       6 after the repair of slews and 1, by one track, at the end (run
+       26: 32 and 18), all with free tracks; wire 258,846 um;
        setup +15.3 ps, hold +20.0 ps; SLVT 18.8% after the repair
    * - detailed route
      - no violation
@@ -122,8 +123,10 @@ With the unit idle (the 32 cycles at the end of the workload run with no
 operation in flight and no ring packet, ``make idle-power``), the estimate
 is 9.39 mW for this build and 19.17 mW for release 1.1, of which 6.00 mW
 is the limits' allowance for the SRAMs in both. The same script over the
-workload window gave 22.739 mW for release 1.1 against sign-off's 22.746
-mW.
+workload window gave 22.739 mW for release 1.1 and 12.985 mW for this
+build, against sign-off's 22.746 and 12.997 mW. With ``IDLE_WINDOW`` set
+to a stretch with two operations in flight it stopped (``the unit is not
+idle from 55000.000 ns``), and with no SPEF it stopped before simulating.
 
 Clock
 -----

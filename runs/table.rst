@@ -287,7 +287,17 @@ beyond those that stock blocks break. Area is the die.
      - +32.9
      - 0
      - +12.5
-     - 6 edges over the adjusted capacity, free tracks
+     - 1 edge over the adjusted capacity, free tracks
      - 0, 0
      - 12,802
      - r27-lowpower.rst
+   * - 28
+     - 3730aee
+     - release 1.4: make signoff --release (five configurations; the 1.0 to 1.3 sets equal to their manifests) and make handoff-1.4, clean checkout: PASS
+     - +31.6, +31.6, +30.5, +48.1, +32.9
+     - 0
+     - +17.1, +17.3, +16.9, +13.0, +12.5
+     - as runs 11, 17, 24 and 27
+     - 0, 0
+     - 12,802; 11,467
+     - r28-release.rst
