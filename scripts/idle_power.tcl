@@ -31,7 +31,7 @@ if {[llength $srams] == 0} {
 set_cmd_units -time ns
 set stream [open $activity_file]
 set annotated [dict create]
-set strangers {}
+set unknown_nets {}
 set line_number 0
 while {[gets $stream line] >= 0} {
     incr line_number
@@ -46,7 +46,7 @@ while {[gets $stream line] >= 0} {
     lassign $line name density duty
     set net [get_nets -quiet $name]
     if {[llength $net] != 1} {
-        lappend strangers $name
+        lappend unknown_nets $name
         continue
     }
     set pins [get_pins -quiet -of_objects $net]
@@ -56,8 +56,8 @@ while {[gets $stream line] >= 0} {
     dict set annotated [get_full_name $net] 1
 }
 close $stream
-if {[llength $strangers] > 0} {
-    puts stderr "idle_power: [llength $strangers] nets of the activity are not in the layout, such as [lrange $strangers 0 4]"
+if {[llength $unknown_nets] > 0} {
+    puts stderr "idle_power: [llength $unknown_nets] nets of the activity are not in the layout, such as [lrange $unknown_nets 0 4]"
     exit 1
 }
 set missing {}
