@@ -106,9 +106,8 @@ idle-power: eco-tree
 		test -f $$file || { echo "idle-power: missing $$file" >&2; exit 1; }; \
 	done
 	SIM_THREADS=$(IDLE_THREADS) BENCH_DIR=$(CURDIR)/$(SI_BUILD)/tb tools/sim/idle_activity.sh $(IDLE_NETLIST) $(IDLE_DIR) $(IDLE_WINDOW)
-	$(ORFS) FLOW_VARIANT=$(SI_NAME) OPENROAD_EXE=$(STA_EXE) NUM_CORES=$(IDLE_THREADS) LOG_DIR=$(abspath $(IDLE_DIR)) \
-		run RUN_SCRIPT=$(CURDIR)/scripts/idle_power.tcl RUN_LOG_NAME_STEM=idle_power TIMING_CORNER=SS \
-		'LIBS_SS=$$(SLOW_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-		DESIGN=$(abspath $(IDLE_DEF)) SPEF=$(abspath $(IDLE_SPEF)) SDC=$(IDLE_SDC) LIMITS=signoff/ddsu.limits.toml \
+	$(call sta_run,$(IDLE_SDC)) NUM_CORES=$(IDLE_THREADS) LOG_DIR=$(abspath $(IDLE_DIR)) \
+		RUN_SCRIPT=$(CURDIR)/scripts/idle_power.tcl RUN_LOG_NAME_STEM=idle_power TIMING_CORNER=SS \
+		DESIGN=$(abspath $(IDLE_DEF)) SPEF=$(abspath $(IDLE_SPEF)) LIMITS=signoff/ddsu.limits.toml \
 		ACTIVITY=$(abspath $(IDLE_DIR))/activity.txt WINDOW=$(abspath $(IDLE_DIR))/window.txt \
 		REPORT=$(abspath $(IDLE_DIR))/power.txt
