@@ -135,9 +135,6 @@ include tools/equiv.mk
 include tools/sim.mk
 include eco/single_issue/rules.mk
 include grade/rules.mk
-include grade/1ghz/rules.mk
-include grade/compact/rules.mk
-include grade/lowpower/rules.mk
 include flow/handoff.mk
 
 # every configuration, one whole sign-off run at a time. Releases 1.0 to 1.3
