@@ -13,6 +13,10 @@ FLOW_SDC ?= constraints/flow.sdc
 CROSSINGS_SDC_FILE ?= constraints/crossings.sdc
 SIGNOFF_CONFIG ?= signoff/ddsu.toml
 SIGNOFF_NAME ?= ddsu
+# the seed SRAM, and the views that the flow's own sessions read
+SRAM_MASTER ?= fakeram_256x64
+SRAM_VIEWS ?= $(SRAM_MASTER)
+export SRAM_MASTER SRAM_VIEWS
 FLOW_BUILD := $(CURDIR)/build/$(FLOW_NAME)
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results/asap7/ddsu/base
