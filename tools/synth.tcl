@@ -14,10 +14,10 @@ foreach vt {L R SL} {
         read_liberty $libs/asap7sc7p5t_[subst $group]
     }
 }
-read_liberty $libs/fakeram_256x64.lib
+foreach view $::env(SRAM_VIEWS) { read_liberty $libs/$view.lib }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$::env(SRAM_MASTER).lef
 flow_source $platform/setRC.tcl
 
 # cells
