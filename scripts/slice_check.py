@@ -35,9 +35,14 @@ for line in lines:
         section = "registers"
     elif section == "columns" and line.strip():
         fields = line.split()
-        if len(fields) != 5:
+        try:
+            column = int(fields[0])
+            box = [float(v) for v in fields[1:]]
+        except (ValueError, IndexError):
             fail(f"column line not understood: {line}")
-        boxes[int(fields[0])] = [float(v) for v in fields[1:]]
+        if len(fields) != 5 or column in boxes:
+            fail(f"column line not understood: {line}")
+        boxes[column] = box
     elif section == "registers" and line.strip():
         match = re.match(r"(\S+)\s+(\d+)\s+(\d+)\s+(missing|[\d.]+)$", line)
         if not match:
@@ -68,7 +73,57 @@ problems = len(far) + len(missing)
 if set(boxes) != expected:
     problems += 1
     print(f"columns {sorted(set(boxes) ^ expected)} missing or unexpected")
+
+# overlapping columns
+tolerance = 0.01
+overlaps = 0
+ordered = sorted(boxes)
+for index, first in enumerate(ordered):
+    for second in ordered[index + 1:]:
+        width = min(boxes[first][2], boxes[second][2]) - max(boxes[first][0], boxes[second][0])
+        height = min(boxes[first][3], boxes[second][3]) - max(boxes[first][1], boxes[second][1])
+        if width > 0.0005 and height > 0.0005:
+            overlaps += 1
+            print(f"columns {first} and {second} overlap by {width:.3f} um")
+
+# digit order, west to east
+disorders = 0
+for west, east in zip(ordered, ordered[1:]):
+    if boxes[east][0] + boxes[east][2] <= boxes[west][0] + boxes[west][2]:
+        disorders += 1
+        print(f"column {east} is not east of column {west}")
+
+# pitch slots: the pitch is fitted from the boxes, since the make rule passes only the column count
+outside = 0
+centres = [(boxes[column][0] + boxes[column][2]) / 2 for column in ordered]
+if len(ordered) < 2:
+    outside += 1
+    print("too few columns to fit a pitch")
+else:
+    mean_column = sum(ordered) / len(ordered)
+    mean_centre = sum(centres) / len(centres)
+    spread = sum((column - mean_column) ** 2 for column in ordered)
+    pitch = sum((column - mean_column) * (centre - mean_centre)
+                for column, centre in zip(ordered, centres)) / spread
+    if pitch <= 0:
+        outside += 1
+        print(f"fitted pitch {pitch:.3f} um is not positive")
+    else:
+        for column in ordered:
+            centre = mean_centre + pitch * (column - mean_column)
+            left = centre - pitch / 2
+            right = centre + pitch / 2
+            excess = max(left - boxes[column][0], boxes[column][2] - right)
+            if excess > tolerance:
+                outside += 1
+                print(f"column {column} leaves its slot {left:.3f} to {right:.3f} um "
+                      f"(pitch {pitch:.3f} um) by {excess:.3f} um")
+problems += overlaps + disorders + outside
+
 verdict = "PASS" if problems == 0 else "FAIL"
+counts = f"far {len(far)}, missing {len(missing)}"
+if overlaps or disorders or outside:
+    counts += f", overlapping {overlaps}, out of order {disorders}, out of slot {outside}"
 print(f"registers {len(registers)}, worst {worst:.3f} um, limit {args.limit:g} um, "
-      f"far {len(far)}, missing {len(missing)}: slice {verdict}")
+      f"{counts}: slice {verdict}")
 sys.exit(0 if verdict == "PASS" else 1)
