@@ -116,6 +116,7 @@ endef
 # from the register clock pin that the mean-arrival rule picks on the routed
 # tree; they must equal the committed copies there, which its sign-off reads.
 HANDOFF_SDC_DIR ?=
+HANDOFF_SDC_ARGS ?=
 ifeq ($(GRADE),)
 view_sdc = cp $(1) $(2)
 else ifeq ($(HANDOFF_SDC_DIR),)
@@ -123,7 +124,7 @@ view_sdc = { echo "\# written by make from $(1) and $(CROSSINGS_SDC_FILE)"; sed 
 else
 view_sdc = $(call sta_run,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/reference_pins.tcl RUN_LOG_NAME_STEM=reference_pins_$(basename $(notdir $(1))) \
 		SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(2).pins \
-	&& python3 scripts/handoff_sdc.py $(1) --pins $(2).pins --margin-ps $(HANDOFF_SDC_MARGIN_PS) -o $(2)
+	&& python3 scripts/handoff_sdc.py $(1) --pins $(2).pins --margin-ps $(HANDOFF_SDC_MARGIN_PS) $(HANDOFF_SDC_ARGS) -o $(2)
 view_sdc_check = for mode in $(notdir $(FUNC_SDC) $(SHIFT_SDC)); do \
 		cmp $(VIEWS_DIR)/$$mode $(HANDOFF_SDC_DIR)/$$mode || { echo "$(HANDOFF_SDC_DIR)/$$mode differs from the routed tree's; see make update-handoff-sdc"; exit 1; }; \
 	done
@@ -166,7 +167,7 @@ signoff-base: $(VIEWS_STAMP)
 PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PLATFORM_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	$(PLATFORM_LEF_DIR)/fakeram_256x64.lef
+	$(PLATFORM_LEF_DIR)/$(SRAM_MASTER).lef
 
 
 check-clock-report: | $(ECO_STAMP)

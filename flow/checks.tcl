@@ -3,7 +3,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_SS_nldm_*.lib*]] {
     read_liberty $library
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach view $::env(SRAM_VIEWS) {
+    read_liberty $platform/lib/NLDM/$view.lib
+}
 read_db $::env(FLOW_STAGE_DB)
 set failures {}
 

@@ -5,7 +5,9 @@ foreach corner {slow fast} process {SS FF} {
     foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${process}_nldm_*.lib*]] {
         read_liberty -corner $corner $library
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    foreach view $::env(SRAM_VIEWS) {
+        read_liberty -corner $corner $platform/lib/NLDM/$view.lib
+    }
 }
 read_db $::env(FLOW_STAGE_DB)
 read_sdc $::env(FLOW_SDC)

@@ -8,6 +8,8 @@ import sys
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 EXPECTED_ORIENTATION = ["MY", "R0", "MY", "R0"]
+# two upright SRAMs at the east edge, west first (grade/widemem/macros.tcl)
+ARRANGEMENTS = {"strip": ["MX", "MX"], "facing": ["R180", "MX"]}
 
 
 def fail_early(message):
@@ -107,7 +109,8 @@ config = {}
 for path in args.config:
     config.update(settings(path))
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + [os.path.join(platform, "fakeram_256x64.lef")]
+SRAM = os.environ.get("SRAM_MASTER", "fakeram_256x64")
+lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + [os.path.join(platform, SRAM + ".lef")]
 sizes = lef_sizes(lefs)
 die, rows, components, pins, blockages, nets = parse_def(args.def_file)
 failures = []
@@ -149,15 +152,20 @@ target = float(config.get("FLOOR_UTILIZATION", "54"))
 check(abs(utilization - target) <= 1.0, "utilization at start",
       f"{utilization:.2f} % against {target} %" + ("" if args.floorplan else " (placed cells, no floorplan given)"))
 
-# macros: four SRAMs, facing pairs along the north edge, fixed, with halos
-macros = sorted((name, c) for name, c in components.items() if c["master"] == "fakeram_256x64")
-check(len(macros) == 4 and all(n.startswith("u_seed.u_ram") for n, _ in macros), "macro count",
+# macros: four SRAMs in facing pairs along the north edge, or with MACRO_ARRANGEMENT
+# two upright at the east edge; fixed, with halos
+arrangement = config.get("MACRO_ARRANGEMENT")
+expected_orientation = ARRANGEMENTS[arrangement] if arrangement in ARRANGEMENTS else EXPECTED_ORIENTATION
+if arrangement and arrangement not in ARRANGEMENTS:
+    check(False, "macro arrangement", f"{arrangement} is not one of {', '.join(ARRANGEMENTS)}")
+macros = sorted((name, c) for name, c in components.items() if c["master"] == SRAM)
+check(len(macros) == len(expected_orientation) and all(n.startswith("u_seed.u_ram") for n, _ in macros), "macro count",
       f"{len(macros)} seed SRAMs")
 core_top = core_y0 + core_h
 for index, (name, component) in enumerate(macros):
     orient = ORIENTATIONS.get(component["orient"], component["orient"])
-    w, h = sizes["fakeram_256x64"]
-    want = EXPECTED_ORIENTATION[index] if index < 4 else "?"
+    w, h = sizes[SRAM]
+    want = expected_orientation[index] if index < len(expected_orientation) else "?"
     check(orient == want, f"orientation {name.split('.')[1]}", f"{orient}, expected {want}")
     check(component["status"] in ("FIXED", "FIRM"), f"fixed {name.split('.')[1]}", component["status"] or "unplaced")
     check(abs(component["y"] + h - core_top) <= 0.05, f"north edge {name.split('.')[1]}",
@@ -166,12 +174,20 @@ for index, (name, component) in enumerate(macros):
     want_halo = float(config.get("MACRO_HALO", "0"))
     check(halo is not None and min(halo) >= want_halo - 1e-6, f"halo {name.split('.')[1]}",
           f"{halo} um against {want_halo}")
-if len(macros) == 4:
+if arrangement in ARRANGEMENTS and len(macros) == 2:
+    (_, west), (_, east) = macros
+    core_right = core_x0 + core_w
+    check(west["x"] < east["x"] and core_right - (east["x"] + sizes[SRAM][0]) <= 0.432 + 0.01, "east edge",
+          f"u_ram1 ends {core_right - (east['x'] + sizes[SRAM][0]):.3f} um from the core's east edge, u_ram0 west of it")
+    gap = east["x"] - (west["x"] + sizes[SRAM][0])
+    want_gap = float(config.get("MACRO_STRIP", "0"))
+    check(gap >= want_gap - 0.01, "strip u_ram0/u_ram1", f"{gap:.3f} um against {want_gap}")
+if len(macros) == len(expected_orientation):
     xs = [c["x"] for _, c in macros]
-    check(xs == sorted(xs), "macro order", "u_ram0 to u_ram3 from west to east")
-    for west, east in ((0, 1), (2, 3)):
-        gap = macros[east][1]["x"] - (macros[west][1]["x"] + sizes["fakeram_256x64"][0])
-        covered = any(b[0] <= macros[west][1]["x"] + sizes["fakeram_256x64"][0] + 0.01 and b[2] >= macros[east][1]["x"] - 0.01
+    check(xs == sorted(xs), "macro order", f"u_ram0 to u_ram{len(xs) - 1} from west to east")
+    for west, east in ((0, 1), (2, 3)) if not arrangement else ():
+        gap = macros[east][1]["x"] - (macros[west][1]["x"] + sizes[SRAM][0])
+        covered = any(b[0] <= macros[west][1]["x"] + sizes[SRAM][0] + 0.01 and b[2] >= macros[east][1]["x"] - 0.01
                       for b in blockages)
         check(gap >= float(config.get("MACRO_CHANNEL", "0")) - 0.01 and covered, f"channel u_ram{west}/u_ram{east}",
               f"{gap:.3f} um, blockage {'present' if covered else 'missing'}")
@@ -180,12 +196,12 @@ if len(macros) == 4:
     inside = []
     for name, component in components.items():
         master = component["master"]
-        if master == "fakeram_256x64" or component["x"] is None or master not in sizes:
+        if master == SRAM or component["x"] is None or master not in sizes:
             continue
         cw, ch = sizes[master]
         for _, macro in macros:
             left, bottom, right, top = macro["halo"] or [0, 0, 0, 0]
-            mw, mh = sizes["fakeram_256x64"]
+            mw, mh = sizes[SRAM]
             if (component["x"] < macro["x"] + mw + right and component["x"] + cw > macro["x"] - left and
                     component["y"] < macro["y"] + mh + top and component["y"] + ch > macro["y"] - bottom):
                 inside.append(name)

@@ -4,7 +4,7 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import Canvas, band_of, fail, inputs, read_def, read_lefs
+from picture import SRAM, Canvas, band_of, fail, inputs, read_def, read_lefs
 
 SCRIPT = "congestion_picture"
 report_path, def_path, png_path, lef_dir = inputs(
@@ -39,7 +39,7 @@ if not rows:
     fail(SCRIPT, "no rows in " + def_path)
 core_left = min(x for x, count, step in rows) / units
 core_right = max(x + count * step for x, count, step in rows) / units
-srams = [(name, box) for name, master, box in cells if master == "fakeram_256x64"]
+srams = [(name, box) for name, master, box in cells if master == SRAM]
 
 # regions
 port_edge = core_left + 0.22 * (core_right - core_left)

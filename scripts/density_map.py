@@ -4,7 +4,7 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import Canvas, fail, inputs, read_def, read_lefs
+from picture import SRAM, Canvas, fail, inputs, read_def, read_lefs
 
 # density_map.py: the standard cells' density of a placed or routed DEF, over the core
 # less the SRAMs with their halos, in bins of about 5 um, as a table and a picture
@@ -24,7 +24,7 @@ if not rows:
 core = pya.DBox(min(r[0] for r in rows) / units, min(r[1] for r in rows) / units,
                 max(r[0] + r[2] * r[3] for r in rows) / units, max(r[1] for r in rows) / units + 0.27)
 # the SRAM row with its channels and halos is no room for logic, as in doc/plan.rst
-rams = [box for name, master, box in cells if master == "fakeram_256x64"]
+rams = [box for name, master, box in cells if master == SRAM]
 if not rams:
     fail(SCRIPT, "no SRAM in " + def_path)
 row = rams[0]
@@ -32,7 +32,7 @@ for box in rams[1:]:
     row = row + box
 keepouts = [row.enlarged(halo, halo) & core]
 logic = [(name, master, box) for name, master, box in cells
-         if master != "fakeram_256x64" and not PHYSICAL.match(master)]
+         if master != SRAM and not PHYSICAL.match(master)]
 if not logic:
     fail(SCRIPT, "no standard cells in " + def_path)
 
@@ -91,7 +91,7 @@ canvas.insert(die_layer, pya.DBox(*die))
 for cell, density in bins:
     canvas.insert(level_layers[sum(density >= level for level in levels)], cell)
 for name, master, box in cells:
-    if master == "fakeram_256x64":
+    if master == SRAM:
         canvas.insert(sram_layer, box)
         canvas.text(text_layer, name, box.center().x, box.center().y, rotate=True)
 legend = [([[level_layers[index]]], "%s %d" % (label, counts[index])) for index, label in enumerate(labels)]

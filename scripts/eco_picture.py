@@ -4,7 +4,7 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import Canvas, fail, inputs, read_def, read_lefs, section
+from picture import SRAM, Canvas, fail, inputs, read_def, read_lefs, section
 
 SCRIPT = "eco_picture"
 def_path, report_path, png_path, lef_dir = inputs(
@@ -48,7 +48,7 @@ text_layer = layer(8, 0x000000)
 
 canvas.insert(die_layer, pya.DBox(*die))
 for name, master, box in cells:
-    if master == "fakeram_256x64":
+    if master == SRAM:
         canvas.insert(sram_layer, box)
     elif name in used:
         canvas.insert(used_layer, box.enlarged(0.4, 0.4))

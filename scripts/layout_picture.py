@@ -4,7 +4,7 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from picture import ORIENTS, Canvas, band_of, fail, inputs, read_def, read_lefs, section
+from picture import SRAM, Canvas, ORIENTS, band_of, fail, inputs, read_def, read_lefs, section
 
 SCRIPT = "layout_picture"
 def_path, png_path, lef_dir = inputs(
@@ -13,7 +13,7 @@ def_path, png_path, lef_dir = inputs(
 
 sizes, classes = read_lefs(SCRIPT, lef_dir)
 text, units, die, cells = read_def(SCRIPT, def_path, sizes)
-srams = [(name, box) for name, master, box in cells if master == "fakeram_256x64"]
+srams = [(name, box) for name, master, box in cells if master == SRAM]
 
 # pins
 pins = []
@@ -54,7 +54,7 @@ for name, master, box in cells:
         canvas.insert(spare_layer, box.enlarged(0.3, 0.3))
         cluster = name.split("_")[1]
         clusters[cluster] = clusters.get(cluster, pya.DBox()) + box
-    elif master == "fakeram_256x64":
+    elif master == SRAM:
         canvas.insert(sram_layer, box)
         canvas.insert(sram_fill, box)
     elif classes.get(master, "CORE") in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):

@@ -3,6 +3,9 @@ import re
 import sys
 import pya
 
+# the seed SRAM's view, which make passes
+SRAM = os.environ.get("SRAM_MASTER", "fakeram_256x64")
+
 
 def fail(script, message):
     print("%s: %s" % (script, message), file=sys.stderr)
@@ -27,7 +30,7 @@ def inputs(script, given, usage, names, files):
 def read_lefs(script, lef_dir):
     """cell sizes and classes of the standard cells and the SRAM"""
     lef_files = ["asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("L", "R", "SL")]
-    lef_files.append("fakeram_256x64.lef")
+    lef_files.append(SRAM + ".lef")
     sizes = {}
     classes = {}
     for name in lef_files:
@@ -76,8 +79,8 @@ def read_def(script, def_path, sizes):
         cells.append((name.replace("\\", "").replace("/", "."), master, pya.DBox(x, y, x + width, y + height)))
     if not cells:
         fail(script, "no placed components in " + def_path)
-    if not any(master == "fakeram_256x64" for name, master, box in cells):
-        fail(script, "no fakeram_256x64 instance in " + def_path)
+    if not any(master == SRAM for name, master, box in cells):
+        fail(script, f"no {SRAM} instance in " + def_path)
     return text, units, die, cells
 
 

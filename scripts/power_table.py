@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-SRAM = "fakeram_256x64"
+SRAM = os.environ.get("SRAM_MASTER", "fakeram_256x64")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 FIGURES = [("power (mW)", "power_mw"), ("internal (mW)", "internal_power_mw"),
            ("switching (mW)", "switching_power_mw"), ("leakage (mW)", "leakage_power_mw"),
