@@ -42,6 +42,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macros [$master getName]
   }
 }
+# PDN_MACRO_ORIENT names the orientations that a build places its SRAMs in
+set orients [expr {[info exists ::env(PDN_MACRO_ORIENT)] ? $::env(PDN_MACRO_ORIENT) : {R0 MY}}]
 define_pdn_grid -name macro -voltage_domains CORE -macro -cells $macros \
-    -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
+    -orient $orients -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid macro -layers {M4 M5}

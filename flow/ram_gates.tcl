@@ -1,6 +1,8 @@
-# Each seed SRAM's clock gate goes on the row beside the SRAM's clock pin, just
-# outside its halo, so that the gated clock net stays a few microns long. The
-# gates are fixed before global placement, then the slice placement runs.
+# Each seed SRAM's clock gate goes just outside the SRAM's halo on its pin side,
+# on the nearest row at or below the clock pin. Where the rows stop below an
+# SRAM row, as in the low-power build, that row is about 44 um below a pin at
+# the north end. The gates are fixed before global placement, then the slice
+# placement runs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
@@ -21,8 +23,9 @@ foreach inst [$block getInsts] {
     }
     lappend gates [list $inst $pin $driver]
 }
-if {[llength $gates] != 4} {
-    error "ram_gates: expected four gated seed SRAMs, found [llength $gates]"
+set expected [expr {[info exists ::env(RAM_GATE_COUNT)] ? $::env(RAM_GATE_COUNT) : 4}]
+if {[llength $gates] != $expected} {
+    error "ram_gates: expected $expected gated seed SRAMs, found [llength $gates]"
 }
 
 # fixed cells already on the rows: taps and end caps
@@ -84,4 +87,9 @@ foreach gate $gates {
         [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}] [$ram getName]]
 }
 
-source [file join [file dirname [info script]] slice.tcl]
+# SLICE_PLACEMENT_TCL names a build's own slice placement
+if {[info exists ::env(SLICE_PLACEMENT_TCL)]} {
+    source $::env(SLICE_PLACEMENT_TCL)
+} else {
+    source [file join [file dirname [info script]] slice.tcl]
+}

@@ -25,8 +25,12 @@ set field_left [expr {[$core xMin] + round($::env(FLOOR_PORT_BAND) * [$core dx])
 set field_right [$core xMax]
 set field_bottom [$core yMin]
 set field_top [$core yMax]
+# FIELD_WEST_OF_MACROS: the SRAMs stand at the east edge, and the field is west of them
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[info exists ::env(FIELD_WEST_OF_MACROS)]} {
+        set field_right [expr {min($field_right, [[$inst getBBox] xMin] - round(($::env(MACRO_HALO) + 1) * $dbu))}]
+    } else {
         set field_top [expr {min($field_top, [[$inst getBBox] yMin] - 3 * $dbu)}]
     }
 }
