@@ -20,8 +20,8 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 UNIT_DIR := $(CHECKS_DIR)/units
 UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower
-unit-tests: unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower
+.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower unit-seed-widemem
+unit-tests: unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower unit-seed-widemem
 
 # the mixed vectors under back-pressure, timed against the cycle model, then the
 # directed vectors with q checked against the datapath model
@@ -77,6 +77,17 @@ unit-seed-lowpower:
 		$(LOWPOWER_RTL)/ddsu_ram_clock_gate.v tb/models/fakeram_256x64.v $(KIT_CELLS) --top seed_tb \
 		> $(UNIT_DIR)/seed-lowpower/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/seed-lowpower/sim.log; exit 1; }
 	tail -3 $(UNIT_DIR)/seed-lowpower/sim.log
+
+# the wide-memory build's seed unit, whose table writes are read-modify-writes
+WIDEMEM_RTL := build/grade-widemem/tree/rtl
+
+unit-seed-widemem:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GRADE=widemem grade-tree
+	mkdir -p $(UNIT_DIR)/seed-widemem
+	$(UNIT_SIM) tests/units/seed_wide_tb.sv $(WIDEMEM_RTL)/ddsu_seed.v $(WIDEMEM_RTL)/ddsu_seed_ram.v \
+		$(WIDEMEM_RTL)/ddsu_ram_clock_gate.v grade/widemem/fakeram_256x128.v $(KIT_CELLS) --top seed_wide_tb \
+		> $(UNIT_DIR)/seed-widemem/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/seed-widemem/sim.log; exit 1; }
+	tail -3 $(UNIT_DIR)/seed-widemem/sim.log
 
 unit-ring:
 	mkdir -p $(UNIT_DIR)/ring
