@@ -301,3 +301,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802; 11,467
      - r28-release.rst
+   * - 29
+     - 3730aee
+     - release 1.4's commit rebuilt to its ECO stage's GDS on a clean clone: routed DEF identical to run 28's, GDS equal with the header dates zeroed; no sign-off
+     - n/a
+     - n/a
+     - n/a
+     - as run 27
+     - n/a
+     - 12,802
+     - r29-release-1.4-def.rst
