@@ -41,17 +41,18 @@ core_left = min(x for x, count, step in rows) / units
 core_right = max(x + count * step for x, count, step in rows) / units
 srams = [(name, box) for name, master, box in cells if master == SRAM]
 
-# regions
+# regions: the SRAMs in a row along the north edge, or upright at the east edge
 port_edge = core_left + 0.22 * (core_right - core_left)
-sram_edge = min(box.bottom for name, box in srams)
-regions = ("port band", "SRAM row", "digit columns")
+upright = bool(srams) and all(box.height() > box.width() for name, box in srams)
+sram_edge = min((box.left if upright else box.bottom) for name, box in srams)
+regions = ("port band", "SRAM column" if upright else "SRAM row", "digit columns")
 
 
 def region_of(box):
     center = box.center()
     if center.x < port_edge:
         return regions[0]
-    if center.y >= sram_edge:
+    if (center.x if upright else center.y) >= sram_edge:
         return regions[1]
     return regions[2]
 
@@ -61,7 +62,7 @@ for key, box in entries:
     counts.setdefault(key, dict.fromkeys(regions, 0))[region_of(box)] += 1
 keys = sorted(counts)
 print("congestion_picture: %s, %d entries on %d gcells" % (report_path, len(entries), len({box for key, box in entries})))
-print("port band x < %.2f um, SRAM row y >= %.2f um" % (port_edge, sram_edge))
+print("port band x < %.2f um, %s %s >= %.2f um" % (port_edge, regions[1], "x" if upright else "y", sram_edge))
 print("%-12s %10s %10s %14s %8s" % (("layer",) + regions + ("total",)))
 for key in keys:
     print("%-12s %10d %10d %14d %8d" % ((key,) + tuple(counts[key][r] for r in regions) + (sum(counts[key].values()),)))
@@ -84,7 +85,10 @@ text_layer = layer(60, 0x000000)
 left, bottom, right, top_edge = die
 canvas.insert(die_layer, pya.DBox(*die))
 canvas.insert(region_layer, pya.DBox(left, bottom, port_edge, top_edge))
-canvas.insert(region_layer, pya.DBox(port_edge, sram_edge, right, top_edge))
+if upright:
+    canvas.insert(region_layer, pya.DBox(sram_edge, bottom, right, top_edge))
+else:
+    canvas.insert(region_layer, pya.DBox(port_edge, sram_edge, right, top_edge))
 
 # slice bands, faint
 for name, master, box in cells:
