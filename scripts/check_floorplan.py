@@ -180,8 +180,8 @@ if arrangement in ARRANGEMENTS and len(macros) == 2:
     check(west["x"] < east["x"] and core_right - (east["x"] + sizes[SRAM][0]) <= 0.432 + 0.01, "east edge",
           f"u_ram1 ends {core_right - (east['x'] + sizes[SRAM][0]):.3f} um from the core's east edge, u_ram0 west of it")
     gap = east["x"] - (west["x"] + sizes[SRAM][0])
-    want_gap = float(config.get("MACRO_STRIP", "0"))
-    check(gap >= want_gap - 0.01, "strip u_ram0/u_ram1", f"{gap:.3f} um against {want_gap}")
+    want_gap = float(config.get("MACRO_CHANNEL", "0"))
+    check(gap >= want_gap - 0.01, f"{arrangement} u_ram0/u_ram1", f"{gap:.3f} um against {want_gap}")
 if len(macros) == len(expected_orientation):
     xs = [c["x"] for _, c in macros]
     check(xs == sorted(xs), "macro order", f"u_ram0 to u_ram{len(xs) - 1} from west to east")
