@@ -123,15 +123,15 @@ function-check-single_issue: eco-tree
 	signoff run signoff/ddsu_single_issue.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function-single_issue
 
 # the test command: the model and unit tests, then the function checks of the releases,
-# the grade, the compact derivative and the low-power build beside their flows through
-# placement, then the equivalence of the placed netlists of release 1.0, the compact
-# derivative and the low-power build, and the early runs
+# the grade and the derivatives beside their flows through placement, then the
+# equivalence of the placed netlists of release 1.0 and the derivatives, and the early runs
 ci:
 	$(MAKE) --no-print-directory model-check unit-tests
-	$(MAKE) --no-print-directory -j 9 function-check function-check-single_issue function-check-1ghz function-check-compact \
-		function-check-lowpower ci-flow grade-1ghz-ci-flow grade-compact-ci-flow grade-lowpower-ci-flow
-	$(MAKE) --no-print-directory -j 4 equiv grade-compact-equiv grade-lowpower-equiv early grade-1ghz-early grade-compact-early \
-		grade-lowpower-early
+	$(MAKE) --no-print-directory -j 11 function-check function-check-single_issue function-check-1ghz function-check-compact \
+		function-check-lowpower function-check-widemem ci-flow grade-1ghz-ci-flow grade-compact-ci-flow \
+		grade-lowpower-ci-flow grade-widemem-ci-flow
+	$(MAKE) --no-print-directory -j 4 equiv grade-compact-equiv grade-lowpower-equiv grade-widemem-equiv early grade-1ghz-early \
+		grade-compact-early grade-lowpower-early grade-widemem-early
 
 
 include flow/backend.mk
@@ -141,11 +141,12 @@ include eco/single_issue/rules.mk
 include grade/rules.mk
 include flow/handoff.mk
 
-# every configuration, one whole sign-off run at a time. Releases 1.0 to 1.3
-# must also rebuild their hand-off sets exactly as runs 15, 20 and 25 released
-# them; each GDS carries the date of its merge, so its routed DEF is compared
-# instead. The low-power build's run passes with SIGNOFF OPEN while all that
-# fails is listed in tb/pending. Any other failure fails the target.
+# every configuration, one whole sign-off run at a time. Releases 1.0 to 1.4
+# must also rebuild their hand-off sets exactly as runs 15, 20, 25 and 28
+# released them; each GDS carries the date of its merge, so its routed DEF is
+# compared instead. The wide-memory derivative's run passes with SIGNOFF OPEN
+# while all that fails is listed in tb/pending. Any other failure fails the
+# target.
 RELEASE_1_0_DEF_SHA256 := 16b2c1d1e777cedc16df0837662ca141961a77b3b035cca0aba690ffca61a26a
 RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
 # recorded by a rebuild of release 1.2's commit, whose GDS equals run 20's with
@@ -153,6 +154,9 @@ RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025
 RELEASE_1_2_DEF_SHA256 := da1f9a93a14009a06b0c393c4e05c6d7812b7207d0d06aa8248114f24a41d85e
 # recorded by run 24, whose routed DEF run 25 rebuilt with the same sum
 RELEASE_1_3_DEF_SHA256 := 20e7cc9136cb7d247fb2199704c0ef11aadd3fca65cde31534ac85d13e05ec19
+# recorded by a rebuild of release 1.4's commit, whose GDS equals run 28's with
+# the header dates zeroed (runs/r29-release-1.4-def.rst)
+RELEASE_1_4_DEF_SHA256 := 40d7e7f9a0480e4efebd033f30807c5e99b2a828acc03d03ec86691a37044345
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -175,6 +179,10 @@ signoff:
 	$(TOP_MAKE) handoff-1.3 && python3 scripts/release_sums.py runs/r25-manifest-1.3.txt build/handoff-1.3 \
 		--through ddsu.gds=build/grade-compact/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_3_DEF_SHA256) \
 		|| echo "release 1.3: hand-off set differs from run 25" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-lowpower || echo "low-power build" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-lowpower || echo "release 1.4" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) handoff-1.4 && python3 scripts/release_sums.py runs/r28-manifest-1.4.txt build/handoff-1.4 \
+		--through ddsu.gds=build/grade-lowpower/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_4_DEF_SHA256) \
+		|| echo "release 1.4: hand-off set differs from run 28" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-widemem || echo "wide-memory derivative" >> $(SIGNOFF_FAILURES)
 	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 
