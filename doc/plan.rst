@@ -1051,3 +1051,225 @@ and sign-off passes with +32.9 ps of setup at SS and +12.5 ps of hold at
 FF. One gcell edge stays one track over the adjusted capacity at the end
 of global route, with free tracks, and detailed routing is clean. No further
 RTL gate was needed: the registers' power is release 1.1's.
+
+Wide-memory derivative
+----------------------
+
+Release 1.5 is release 1.4's function and clocking with the seed table in
+two ``fakeram_256x128`` SRAMs in place of four ``fakeram_256x64``. It is a
+drop-in replacement for release 1.4 in the same site: the same ports, pins,
+pin order, outline, edge feed, timing limits, ring protocol, seed image and
+cycle figures (lone divide 39 cycles, loaded interval 18.45, single issue
+34). The RTL is release 1.4's patched copy with one more patch
+(``grade/widemem/rtl.patch``), which make applies to a copy, so that
+``rtl/`` and the earlier patches stay as released; the reason for a change
+after freeze is the memory change itself. The build's limits are
+``signoff/ddsu_widemem.limits.toml``, release 1.4's with each new SRAM taken
+as 3.0 mW; its files are in ``grade/widemem`` and it builds with
+``GRADE=widemem`` (``make grade-widemem-TARGET``).
+
+Table organisation
+~~~~~~~~~~~~~~~~~~
+
+The table keeps its 1,024 entries of 64 bits, and each 128-bit SRAM word
+holds two of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - entry index bits
+     - pick
+   * - 9
+     - the SRAM: ``u_ram0`` for 0, ``u_ram1`` for 1
+   * - 8
+     - the half: 0 for word bits 63:0, 1 for bits 127:64
+   * - 7:0
+     - the SRAM word
+
+Release 1.4's SRAM ``n`` (``index[9:8] = n``) is therefore half ``n % 2``
+of SRAM ``n / 2`` at the same word address. The ring still addresses one
+64-bit entry, so the seed image, the boot sequence and the ring's read-back
+do not change.
+
+A lookup keeps its three stages. The index register addresses the SRAM
+given by ``index[9]``; in the next cycle the SRAM's word is selected by
+the registered SRAM bit, then its half by the registered half bit, then the
+field; the output register follows as before. Each SRAM keeps release
+1.4's wrapper, ``ddsu_seed_ram``, with its clock gate and ``ram_enable``;
+the half select, the holding register and the write merge are in
+``ddsu_seed`` and serve both SRAMs.
+
+Table write
+~~~~~~~~~~~
+
+Neither SRAM has a write mask, so a table write of one entry is a
+read-modify-write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - action
+   * - read
+     - the first cycle in which the index register holds no valid lookup,
+       as for a table read: the addressed word is read (``we_in`` low)
+   * - capture
+     - the next cycle: the half that the write keeps is loaded from the
+       SRAM's output into ``hold_data``. The table makes no SRAM access in
+       this cycle, so a lookup may use either SRAM.
+   * - write
+     - the first cycle from the next one in which the index register holds
+       no valid lookup: the merged word (the new entry in its half,
+       ``hold_data`` in the other) is written
+   * - finish, done
+     - ``table_finish`` and then ``table_done``, as for a read
+
+A lookup keeps priority in the read and in the write cycle: the read waits
+in ``table_pending`` and the write in ``write_pending``. Only one transfer
+is ever in flight and the ring holds the bundle until ``table_done``, so
+nothing writes the word between the read and the write. With no lookup
+the write's ``table_done`` comes two cycles later than in release 1.4, four
+cycles after ``table_request``. A table read is unchanged and returns the
+addressed half.
+
+The read-modify-write state (``write_capture``, ``write_pending``) is reset
+by ``table_reset_n`` with the rest of the table path, so a core reset never
+cuts a write in half. A table reset drops a write that has not reached its
+write cycle, and the entry keeps its old value. ``hold_data`` has no reset:
+it is loaded in every capture cycle before the write that uses it. In shift
+``ram_enable`` is low in both wrappers, so neither SRAM is read, written or
+clocked, and the read-modify-write registers are on the chains like any
+core register.
+
+Each SRAM sees one rising clock edge for a lookup or a table read that
+addresses it, and two for a table write (the read and the write).
+
+Transfer bound
+~~~~~~~~~~~~~~
+
+The two extra ``clk`` cycles of a write move the acknowledge of the worst
+transfer of doc/plan/ring.rst, Transfer bound, from R0 + 10.0 ns to
+R0 + 12.2 ns, and that of the nominal one from R0 + 6.7 ns to R0 + 8.9 ns.
+Both are still first sampled at the same ring edges as before (R2
+nominal, R3 worst), so every later row of that table, and the bound of 10
+ring cycles between transfers, holds unchanged.
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs are 16.72 x 84 um with all their 267 signal pins on one long edge
+on M4, a horizontal layer, so they stand north-south and are never turned
+by 90 degrees. The core is 90.45 um tall, which leaves 6.45 um beside an
+SRAM's height. The clock pin is at one end of the pin edge (83.6 um up in
+R0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - value
+   * - SRAM sites
+     - flush with the core's north edge at y 7.512 um (pins on M4 tracks),
+       at the east edge: ``u_ram1`` in MX at x 120.096 um, 0.344 um from the
+       core edge; ``u_ram0`` in R180 at x 92.448 um. Both orientations put
+       the clock pin at the south end, 0.41 um above the SRAM's edge.
+   * - channel
+     - the pins face one channel of 10.93 um (10.8 um, rounded to the
+       0.432 um grid of sites and M5 tracks), with halos of 2.16 um, so
+       6.6 um of rows between the halos
+   * - south rows
+     - 6.43 um under the SRAMs, 4.27 um of it outside the halos (15 rows),
+       across the whole core
+   * - digit field
+     - from the port band (0.22 of the core, x 31.018 um) to 1 um west of
+       ``u_ram0``'s halo (x 89.288 um), and from 1 um inside the south to
+       1 um inside the north core edge: 58.3 x 88.5 um
+   * - bands
+     - four of 22.1 um from north to south in release 1.0's order
+   * - columns
+     - 24 at a pitch of 2.428 um, digit 0 at the west
+   * - slice stack
+     - one register a row, since an ``SDFHx1`` pair needs 2.70 um; the
+       largest band's 40 registers of a column take 10.8 um of its 22.1 um
+   * - gates
+     - each by its SRAM's clock pin on the channel side, on the nearest
+       row at or below the pin that reaches there
+   * - ``clk`` pin
+     - released at x 135.16 um on the south edge, under ``u_ram1``; the
+       root's route runs west through the south rows
+
+The SRAMs stand at the east edge because the issue and result ports are on
+the west edge with the unpack and pack logic beside them, the operands
+enter the digit field from the west, and the seed value, one multiplier
+operand broadcast to every column, has slack to spare. SRAMs between the
+port band and the field would put the operand buses over them.
+
+Two arrangements were tried at global route with the congestion map (run
+30, ``runs/r30-widemem-arrangement.rst``): both in MX with a strip of rows
+between them, so that ``u_ram0``'s pins face the field and only
+``u_ram1``'s selected and merged signals cross ``u_ram0``; and the facing
+pair kept here, whose channel holds the select, merge and holding register
+of both. In the facing pair some 140 signals cross ``u_ram0`` to the field
+(a 64-bit half each way, the address and the controls). They cross on M6,
+since M4 is the SRAM's own and M5 and M7 run north-south. Over the SRAM's
+84 um M6 has 1,312 tracks, and the grid's M6 straps at 4.32 um take about
+one in six, so about 1,090 are free; the crossing needs one in eight of
+them. The channel's width is therefore set by its cells, not by M6: the
+merge, select and holding register (about 90 um2) and the hold buffers
+that the SRAM inputs take (about five an input, about 40 um2) fill about a
+quarter of its 550 um2 of rows.
+
+The column registers are placed by ``grade/widemem/slice.tcl``, which
+takes the new field and keeps release 1.0's 2 um rule. It finds the
+registers and writes its report with the released ``flow/slice.tcl``,
+which sign-off's slice report also runs. The taps stand every other row;
+where one falls in the middle of a 2.428 um slot no register fits beside
+it, so in such a column the registers take the free rows of their band,
+never leaving the column's slot. The slice check fails where a column's
+registers leave its slot or two columns' boxes overlap (design review W5).
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The grid keeps release 1.0's layers, pitches and edge feed: M5 straps
+cross each SRAM's M4 supply stripes in a macro grid for the MX and R180
+orientations, and the M9 strap ends stay where the parent feeds them. The
+SRAMs' current now enters at the east edge. A sheet estimate gives 0.55 to
+0.7% of drop, inside the block's 1% share, and about 1.3 mA on each east
+strap end where the parent's feed was derived for 1.1 mA (design review
+W4), so the drop and each strap end's current are measured on the first
+routed build, and doc/integration.rst gives them.
+
+Clock
+~~~~~
+
+The tree drives the two gates as it drove release 1.4's four, and each
+gate's clock pin is tapped earlier by the gate's own delay. The gates stand
+within a few microns of the clock pins at the south end, close to the
+root's entry, and the clock report gives each SRAM pin's arrival and slew
+at SS and FF. The budgets are release 1.0's: insertion within 350 ps, skew
+within 80 ps, port registers within 30 ps of the mean arrival.
+
+Constraints
+~~~~~~~~~~~
+
+The derivative's constraint files in ``grade/widemem`` source the compact
+derivative's, which source release 1.0's, and add ``sram.sdc``: the
+typical-only SRAM view's doubled derate, on ``fakeram_256x128``. The
+release files' derate names ``fakeram_256x64``, which the flow therefore
+reads as well, though no instance uses it; the stand-alone hand-off
+constraints, which sign-off reads, leave that derate out. Crossings are
+the compact derivative's, named by RTL registers; the table bundle stays
+qualified and now feeds the merge.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The SRAMs' allowance stays 6.0 mW (two at 3.0 mW), the view's leakage is per
+instance, so the SRAMs leak 0.26 mW less, and a table write costs two edges
+where a lookup costs one. The workload window has lookups only. With
+release 1.4's 13.0 mW, the holding register and the selects, about 12.8 to
+13.0 mW is expected, against the goal of 14.0 mW.

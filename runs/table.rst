@@ -311,3 +311,13 @@ beyond those that stock blocks break. Area is the die.
      - n/a
      - 12,802
      - r29-release-1.4-def.rst
+   * - 30
+     - 851ded8
+     - wide-memory derivative, SRAM arrangement: strip and facing pair, two placement draws each, through global route with the congestion map; facing pair kept
+     - +13.2 to +18.5 (global route)
+     - 0
+     - +20.0 (global route)
+     - 0 or 1 edge over the adjusted capacity, free tracks
+     - n/a
+     - 12,802
+     - r30-widemem-arrangement.rst
