@@ -445,3 +445,63 @@ taken into the plan, and one was answered without a change.
        read by one reviewer before it goes in.
      - sign-off's power figure on the first routed build (run 26) and on
        the release run
+   * - W1
+     - The slice rule stacks a column's registers two a row. Beside the
+       two 256x128 SRAMs the digit field is about 58 um wide, so 24
+       columns get 2.43 um each, and a pair of ``SDFHx1`` needs 2.70 um:
+       each pair overlaps the last, the push adds up past the released
+       script's 4 um search, and the floorplan stage stops with no free
+       site.
+     - high
+     - The derivative's slice placement (``grade/widemem/slice.tcl``)
+       puts one register a row where a pair does not fit the pitch and
+       keeps every register inside its column's slot; the 2 um rule
+       stays.
+     - the slice report and check on the derivative's placed and routed
+       designs, every register within 2 um, and the placed timing by
+       path class against release 1.4's (runs 30 and 31)
+   * - W2
+     - Only a prefix of release 1.4's routed DEF sum was recorded and its
+       GDS carries its merge date, so a rebuilt 1.4 set had nothing full
+       to be compared with.
+     - medium
+     - Release 1.4's commit was rebuilt once; its routed DEF equals run
+       28's and its GDS equals run 28's with the header dates zeroed. The
+       full sum is ``RELEASE_1_4_DEF_SHA256`` in the Makefile, and ``make
+       signoff`` compares release 1.4's set with run 28's manifest.
+     - run 29, where the comparison also failed on a set with one line
+       added to ``func.sdc``; the release run of release 1.5
+   * - W3
+     - SRAMs flush with the core's north edge leave no rows above them and
+       about 5 um below, and the released gate script looks for a row
+       beside the clock pin: with the pins at the north end it would put
+       each gate about 87 um away, below the SRAM.
+     - medium
+     - The SRAMs stand in R180 and MX, which put the clock pins at the
+       south end, by the south rows and the ``clk`` pin. The gate script
+       finds the nearest row at or below each pin on the channel side.
+     - the floorplan check, the gate positions in the placement log, and
+       the clock report with each SRAM pin's arrival and slew at SS and
+       FF
+   * - W4
+     - With both SRAMs' current at the east edge a sheet estimate gives
+       0.55 to 0.7% of drop and about 1.3 mA on each east M9 strap end,
+       where the parent's feed was derived for 1.1 mA.
+     - low
+     - The drop is measured on the first routed build, and the
+       integration notes give each strap end's current from the sign-off
+       report.
+     - sign-off's drop and strap-end currents on the first routed build
+       (run 31)
+   * - W5
+     - The slice check measured each register from the site recorded where
+       it landed, and never compared the columns' boxes, so a register
+       pushed into the next column passed.
+     - medium
+     - The check also fails where two columns' boxes overlap, a column is
+       out of digit order, or a column's box leaves its pitch slot, which
+       is fitted through the boxes' centres. Its output for a passing
+       report is unchanged, so the released sets keep their sums.
+     - the check on the 25 slice reports of releases 1.0 to 1.4 (all pass,
+       output identical), and on reports with a register moved into the
+       next column and a box wider than its slot (both fail)

@@ -17,6 +17,15 @@ build, clocks each seed SRAM only in the cycles that access it. No port,
 register, cycle figure or reset behaviour changes, and the SRAMs' clocking
 cannot be seen at the ports.
 
+Release 1.5 holds the seed table in two 256x128 SRAMs and is otherwise
+release 1.4. Nothing changes at the pins, in the ring protocol, in the
+registers or in the seed image, and every entry is still addressed as one
+64-bit word. Inside the block a table write is a read-modify-write of the
+SRAM word that holds the entry and its neighbour, and takes two more core
+cycles than in release 1.4. A transfer still completes within the
+transfer bound below, and a ring reset during a table write still leaves
+the entry written whole or not at all, with its neighbour unchanged.
+
 Ports
 -----
 
