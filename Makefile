@@ -98,6 +98,14 @@ check-floorplan: $(PLACE_STAMP)
 early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(FLOW_BUILD)/so_early
 
+# worst setup slack by path class on the placed design, at SS on estimated wires
+PATH_CLASS_LIMIT ?= 100
+.PHONY: path-classes
+path-classes: $(PLACE_STAMP)
+	FLOW_STAGE_DB=$(RESULTS)/3_place.odb FLOW_SDC=$(FLOW_SDC) PATH_CLASS_LIMIT=$(PATH_CLASS_LIMIT) \
+		REPORT=$(REPORTS)/3_place_classes.txt $(PNR_EXE) -threads $(PNR_THREADS) -exit scripts/path_classes.tcl
+	cat $(REPORTS)/3_place_classes.txt
+
 # CI: the flow's own checks run after global placement; the floorplan check waits for detailed
 # placement, because global placement leaves some cells in the SRAMs' halos
 ci-flow: check-floorplan
