@@ -8,6 +8,7 @@ import sys
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 EXPECTED_ORIENTATION = ["MY", "R0", "MY", "R0"]
+TOUCH = 0.0005
 # two upright SRAMs at the east edge, west first (grade/widemem/macros.tcl)
 ARRANGEMENTS = {"strip": ["MX", "MX"], "facing": ["R180", "MX"]}
 
@@ -202,8 +203,9 @@ if len(macros) == len(expected_orientation):
         for _, macro in macros:
             left, bottom, right, top = macro["halo"] or [0, 0, 0, 0]
             mw, mh = sizes[SRAM]
-            if (component["x"] < macro["x"] + mw + right and component["x"] + cw > macro["x"] - left and
-                    component["y"] < macro["y"] + mh + top and component["y"] + ch > macro["y"] - bottom):
+            # a cell that only touches the halo's edge is outside it
+            if (component["x"] < macro["x"] + mw + right - TOUCH and component["x"] + cw > macro["x"] - left + TOUCH and
+                    component["y"] < macro["y"] + mh + top - TOUCH and component["y"] + ch > macro["y"] - bottom + TOUCH):
                 inside.append(name)
     check(not inside, "keep-outs", f"{len(inside)} cells inside a halo" + (f", first {inside[0]}" if inside else ""))
 
