@@ -170,10 +170,13 @@ PLATFORM_LEFS := $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(PLATFORM_LEF_DIR)/$(SRAM_MASTER).lef
 
 
+# the clock figures on sign-off's clocks: the shipped functional constraints and
+# sign-off's parasitics of each corner, one corner a session
 check-clock-report: | $(ECO_STAMP)
 	test -f scripts/clock_report.tcl
-	$(STA_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-		SPEF=$(ECO_RESULTS)/6_final.spef
+	$(call sta_run,$(if $(HANDOFF_SDC_DIR),$(HANDOFF_SDC_DIR)/func.sdc,$(FUNC_SDC))) \
+		RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+		SPEF_SS=$(CURDIR)/$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(CURDIR)/$(SIGNOFF_PARASITICS)/FF.spef
 
 check-slvt-share: | $(ECO_STAMP)
 	test -f scripts/slvt_share.py

@@ -6,34 +6,32 @@ set skew_limit 80.0
 set offset_limit 30.0
 set corners {SS FF}
 
-# libraries by corner
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib [require LIBS_$corner] {
-        read_liberty -corner $corner $lib
+# one corner a session, as sign-off times them
+# SPEF_SS and SPEF_FF, where set, name each corner's parasitics in place of SPEF.
+if {![info exists ::env(TIMING_CORNER)]} {
+    set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+    set failed 0
+    foreach corner $corners {
+        set ::env(TIMING_CORNER) $corner
+        set ::env(SPEF) [expr {[info exists ::env(SPEF_$corner)] ? $::env(SPEF_$corner) : $spef}]
+        flush stdout
+        set code [catch {exec [info nameofexecutable] -no_init -no_splash -exit -threads [thread_count] \
+                             [info script] >@ stdout 2>@ stderr} message options]
+        if {$code == 0} {
+            continue
+        }
+        set status [dict get $options -errorcode]
+        if {[lindex $status 0] ne "CHILDSTATUS" || [lindex $status 2] != 1} {
+            puts stderr "clock_report: the $corner session did not finish ($message)"
+            exit 2
+        }
+        incr failed
     }
+    puts "clock_report [expr {$failed ? "FAIL" : "PASS"}]"
+    exit [expr {$failed ? 1 : 0}]
 }
 
-# layout
-set design [require DESIGN]
-if {[file extension $design] eq ".odb"} {
-    read_db $design
-} else {
-    foreach lef [require LEFS] {
-        read_lef $lef
-    }
-    read_def $design
-}
-read_sdc [require SDC]
-set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    foreach corner $corners {
-        read_spef -corner $corner [require SPEF]
-    }
-} else {
-    source [require RC_SCRIPT]
-    estimate_parasitics -placement
-}
+set corner [load_routed_corner]
 if {[get_clocks -quiet $clock_name] eq ""} {
     puts stderr "clock_report: no clock $clock_name in the SDC"
     exit 2
@@ -65,9 +63,9 @@ foreach end [find_timing_paths -to $port_outputs -path_delay max \
     }
 }
 
-# latest rising arrival at each pin, by corner
+# latest rising arrival at each pin
 # path iterators see arrivals only after a timing update
-report_tns -digits 3
+sta::find_timing
 set rows {}
 foreach pin $clock_pins {
     set name [get_full_name $pin]
@@ -76,7 +74,7 @@ foreach pin $clock_pins {
     if {[[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} {
         set kind "macro"
     }
-    set arrivals {}
+    set arrival ""
     set vertex [lindex [$pin vertices] 0]
     set iterator [$vertex path_iterator rise max]
     while {[$iterator has_next]} {
@@ -85,67 +83,57 @@ foreach pin $clock_pins {
         if {![string match "*(clock prop)*" $tag] || [lsearch -exact $tag $clock_name] < 0} {
             continue
         }
-        set corner [lindex $tag 1]
         set value [expr {[$path arrival] * 1e12}]
-        if {![dict exists $arrivals $corner] || $value > [dict get $arrivals $corner]} {
-            dict set arrivals $corner $value
+        if {$arrival eq "" || $value > $arrival} {
+            set arrival $value
         }
     }
     $iterator finish
-    foreach corner $corners {
-        if {![dict exists $arrivals $corner]} {
-            puts stderr "clock_report: no propagated $clock_name arrival at $name in $corner"
-            exit 2
-        }
+    if {$arrival eq ""} {
+        puts stderr "clock_report: no propagated $clock_name arrival at $name in $corner"
+        exit 2
     }
-    lappend rows [list $name $kind {*}[lmap corner $corners {dict get $arrivals $corner}]]
+    lappend rows [list $name $kind $arrival]
 }
 
-puts [format "%-60s %-8s %9s %9s" "clock pin" kind "$clock_name SS" "$clock_name FF"]
+puts [format "%-60s %-8s %9s" "clock pin" kind "$clock_name $corner"]
 foreach row [lsort -real -index 2 $rows] {
-    puts [format "%-60s %-8s %9.1f %9.1f" {*}$row]
+    puts [format "%-60s %-8s %9.1f" {*}$row]
 }
 
-# slew at the SRAM clock pins, by corner
-foreach corner $corners {
-    puts "slew at the macro clock pins, $corner, rise and fall, early:late (ps)"
-    foreach row $rows {
-        if {[lindex $row 1] eq "macro"} {
-            report_slews -scenes $corner -digits 1 [get_pins [lindex $row 0]]
-        }
+# slew at the SRAM clock pins
+puts "slew at the macro clock pins, $corner, rise and fall, early:late (ps)"
+foreach row $rows {
+    if {[lindex $row 1] eq "macro"} {
+        report_slews -digits 1 [get_pins [lindex $row 0]]
     }
 }
 
-# figures by corner
-set failed 0
+# figures of the corner
 proc judge {label value limit} {
     set verdict [expr {$value <= $limit ? "PASS" : "FAIL"}]
     puts [format "  %-34s %8.1f ps  limit %5.1f  %s" $label $value $limit $verdict]
     return [expr {$verdict eq "FAIL"}]
 }
-set column 2
-foreach corner $corners {
-    set values [lmap row $rows {lindex $row $column}]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set latest [tcl::mathfunc::max {*}$values]
-    set earliest [tcl::mathfunc::min {*}$values]
-    set offset 0.0
-    set ports 0
-    foreach row $rows {
-        if {[lindex $row 1] eq "port"} {
-            set offset [expr {max($offset, abs([lindex $row $column] - $mean))}]
-            incr ports
-        }
+set values [lmap row $rows {lindex $row 2}]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set latest [tcl::mathfunc::max {*}$values]
+set earliest [tcl::mathfunc::min {*}$values]
+set offset 0.0
+set ports 0
+foreach row $rows {
+    if {[lindex $row 1] eq "port"} {
+        set offset [expr {max($offset, abs([lindex $row 2] - $mean))}]
+        incr ports
     }
-    puts "$corner: [llength $values] clock pins, $ports port registers, mean arrival [format %.1f $mean] ps"
-    incr failed [judge "insertion (latest arrival)" $latest $insertion_limit]
-    incr failed [judge "skew (latest - earliest)" [expr {$latest - $earliest}] $skew_limit]
-    if {$ports == 0} {
-        puts stderr "clock_report: no port register found"
-        exit 2
-    }
-    incr failed [judge "port register offset from mean" $offset $offset_limit]
-    incr column
 }
-puts "clock_report [expr {$failed ? "FAIL" : "PASS"}]"
+if {$ports == 0} {
+    puts stderr "clock_report: no port register found"
+    exit 2
+}
+puts "$corner: [llength $values] clock pins, $ports port registers, mean arrival [format %.1f $mean] ps"
+set failed 0
+incr failed [judge "insertion (latest arrival)" $latest $insertion_limit]
+incr failed [judge "skew (latest - earliest)" [expr {$latest - $earliest}] $skew_limit]
+incr failed [judge "port register offset from mean" $offset $offset_limit]
 exit [expr {$failed ? 1 : 0}]

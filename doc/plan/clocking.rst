@@ -173,3 +173,25 @@ At ``k = 6`` the tree builder reports ``clk`` latencies of 233.0 to
 arrival of 225 ps at SS, a clock skew of 23.6 ps and a port-register
 offset of 13.4 ps, against limits of 350, 80 and 30 ps. These include the SRAM clock
 pins, whose model is typical only, so they are estimates.
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` gives the insertion, skew and port-register
+offset against the budgets above, and each SRAM clock pin's arrival and
+slew, at SS and FF. Up to release 1.4 it timed both corners in one session
+of its own, reading the functional constraints before the parasitics and
+before the tree was declared built, so the constraints counted every port
+budget from the ideal clock edge instead of from the mean arrival that
+sign-off uses. The output paths of the issue and result ports then lost
+the whole insertion delay, and the timing update that the report forced
+printed a negative total (-51.1 ps for release 1.0, -327.8 ps for release
+1.4) that no check judged and that sign-off's own timing never showed. The
+arrivals and slews do not depend on the port budgets, so the clock figures
+were right. The report now times each corner in a session of its own,
+loaded as sign-off loads it, with the shipped functional constraints and
+sign-off's parasitics of that corner, and prints no slack total. With that
+load its worst setup slack equals sign-off's (+31.6 ps for release 1.0,
++32.9 ps for release 1.4 at SS); on sign-off's parasitics single clock
+pins move by up to 2.3 ps against the router's extraction that the report
+read before.
