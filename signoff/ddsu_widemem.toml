@@ -15,6 +15,11 @@ start = "build/flow/results/asap7/ddsu/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a drop-in replacement for release 1.4 in the same site: floorplan, placement, netlist and clock tree change by design, since the derivative has other SRAMs and is synthesized, placed and clocked again"
 
+# Release 1.0's routed DEF, which [frozen] starts from, places four 256x64
+# SRAMs, so sign-off reads that view too; no instance here uses it.
+[[macro]]
+name = "fakeram_256x64"
+
 # Sign-off reads the constraints that the hand-off set ships: each stands alone,
 # and counts every port delay from one register clock pin of the routed tree
 # (doc/design_review.rst, C3). make writes them again from the routed design and
