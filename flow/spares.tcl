@@ -62,7 +62,25 @@ foreach unit {issue unpack pack ring seed} {
     if {!$count} {
         error "spares: no placed cell of u_$unit"
     }
-    lappend clusters $unit [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+
+    # With the SRAMs upright at the east edge, a unit's centre can fall on an
+    # SRAM; the cluster then goes just outside the nearer side of its halo.
+    if {[info exists ::env(FIELD_WEST_OF_MACROS)]} {
+        set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+        set half_width [expr {5 * $dbu / 2}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set west [expr {[$box xMin] - $halo}]
+            set east [expr {[$box xMax] + $halo}]
+            if {$centre_x > $west && $centre_x < $east && $centre_y > [$box yMin] - $halo && $centre_y < [$box yMax] + $halo} {
+                set centre_x [expr {$centre_x - $west < $east - $centre_x ? $west - $half_width : $east + $half_width}]
+            }
+        }
+    }
+    lappend clusters $unit $centre_x $centre_y
 }
 
 # create, tie and place
