@@ -321,3 +321,13 @@ beyond those that stock blocks break. Area is the die.
      - n/a
      - 12,802
      - r30-widemem-arrangement.rst
+   * - 31
+     - 9981d39
+     - wide-memory derivative, first routed build on the low-power build's settings, full sign-off: 12.629 mW, drop 0.41%; FAIL on frozen (the 256x64 view not read) and record only
+     - +30.4
+     - 0
+     - +15.0
+     - 1 edge over the adjusted capacity, free tracks
+     - 0, 0
+     - 12,802
+     - r31-widemem-first.rst
