@@ -11,6 +11,7 @@ rm -rf $(1)
 mkdir -p $(1)
 cp -p $(addprefix $(2)/,$(HANDOFF_VIEWS)) $(1)/
 cp -p flow/slice.tcl $(3)/slice.txt $(3)/slice_check.txt $(1)/
+$(if $(HANDOFF_SLICE_PLACEMENT),cp -p $(HANDOFF_SLICE_PLACEMENT) $(1)/slice_placement.tcl)
 cp -p model/seed_table.py $(1)/
 python3 model/seed_table.py -o $(1)/seed_table.hex
 cmp model/seed_table.hex $(1)/seed_table.hex || { echo "seed table: model/seed_table.hex differs from its generator"; exit 1; }
@@ -19,6 +20,8 @@ python3 scripts/manifest.py $(1) --report $(5) --config $(4) --gds ddsu.gds --ru
 cat $(1)/MANIFEST.txt
 endef
 
+# a build whose own script places the slices ships it beside the released one
+HANDOFF_SLICE_PLACEMENT ?=
 HANDOFF_RELEASE ?= 1.0
 .PHONY: handoff handoff-$(HANDOFF_RELEASE)
 

@@ -25,6 +25,9 @@ SYNTH_SETTINGS := SYNTH_SDC_DIRS='constraints grade/compact'
 # the SRAM clock gates are placed by their SRAMs' clock pins before global placement
 GLOBAL_EXTRA_INPUTS := flow/ram_gates.tcl $(GRADE_DIR)/slice.tcl
 
+# the slice placement of the narrow field ships with the hand-off set
+HANDOFF_SLICE_PLACEMENT := $(GRADE_DIR)/slice.tcl
+
 # hand-off constraints that stand alone, as release 1.4's, without the release
 # constraints' derate of the 256x64 view, which no instance uses here
 HANDOFF_SDC_DIR := $(GRADE_DIR)/handoff
