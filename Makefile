@@ -130,11 +130,14 @@ function-check:
 function-check-single_issue: eco-tree
 	signoff run signoff/ddsu_single_issue.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function-single_issue
 
-# the test command: the model and unit tests, then the function checks of the releases,
+# the test command: the model and unit tests, the synthesis copies one at a time (the
+# jobs below share them), then the function checks of the releases,
 # the grade and the derivatives beside their flows through placement, then the
 # equivalence of the placed netlists of release 1.0 and the derivatives, and the early runs
 ci:
 	$(MAKE) --no-print-directory model-check unit-tests
+	$(MAKE) --no-print-directory eco-tree grade-1ghz-grade-tree grade-compact-grade-tree grade-lowpower-grade-tree \
+		grade-widemem-grade-tree
 	$(MAKE) --no-print-directory -j 11 function-check function-check-single_issue function-check-1ghz function-check-compact \
 		function-check-lowpower function-check-widemem ci-flow grade-1ghz-ci-flow grade-compact-ci-flow \
 		grade-lowpower-ci-flow grade-widemem-ci-flow
