@@ -38,8 +38,8 @@ set_load 5 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers
 # (/opt/signoff/sdc.tcl is not needed: the reference pins below stand for the mean arrival)
-set core_edge [list -clock clk -reference_pin [get_pins {u_iter.u_mul_den.accumulator_sum\[60\]$_DFF_P_/CLK}]]
-set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring.readback\[43\]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {u_iter.u_mul_den.accumulator_sum\[13\]$_DFF_P_/CLK}]]
+set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring.packet_address\[8\]$_DFFE_PP_/CLK}]]
 
 # issue port
 set issue_inputs [get_ports {iss_valid iss_op_a[*] iss_op_b[*] iss_sqrt iss_rm[*] iss_tag[*]}]

@@ -37,7 +37,7 @@ set_load 5 [all_outputs]
 
 # budgets count from the mean clock arrival at the registers
 # (/opt/signoff/sdc.tcl is not needed: the reference pins below stand for the mean arrival)
-set core_edge [list -clock clk -reference_pin [get_pins {u_unpack.unp_special_data\[55\]$_DFF_P_/CLK}]]
+set core_edge [list -clock clk -reference_pin [get_pins {u_seed.hold_data\[51\]$_DFFE_PP_/CLK}]]
 set ring_edge [list -clock ring_clk -reference_pin [get_pins {u_ring.packet_word\[20\]$_DFFE_PP_/CLK}]]
 
 # functional ports keep their budgets, though shift does not use them
