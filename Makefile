@@ -13,10 +13,11 @@ FLOW_SDC ?= constraints/flow.sdc
 CROSSINGS_SDC_FILE ?= constraints/crossings.sdc
 SIGNOFF_CONFIG ?= signoff/ddsu.toml
 SIGNOFF_NAME ?= ddsu
-# the seed SRAM, and the views that the flow's own sessions read
+# the seed SRAM, the views that the flow's own sessions read, and its bench model
 SRAM_MASTER ?= fakeram_256x64
 SRAM_VIEWS ?= $(SRAM_MASTER)
-export SRAM_MASTER SRAM_VIEWS
+SRAM_MODEL ?= tb/models/fakeram_256x64.v
+export SRAM_MASTER SRAM_VIEWS SRAM_MODEL
 FLOW_BUILD := $(CURDIR)/build/$(FLOW_NAME)
 SYNTH_DIR := $(FLOW_BUILD)/synth
 RESULTS := $(FLOW_BUILD)/results/asap7/ddsu/base

@@ -7,9 +7,11 @@ HANDOFF_RELEASE := 1.5
 # the memory change, applied to the synthesis copy after the low-power build's patch
 GRADE_RTL_PATCH := grade/lowpower/rtl.patch $(GRADE_DIR)/rtl.patch
 
-# the seed SRAM, and the release view that the release constraints' derate names
+# the seed SRAM, the release view that the release constraints' derate names, and
+# the bench's model of the new SRAM
 SRAM_MASTER := fakeram_256x128
 SRAM_VIEWS := fakeram_256x128 fakeram_256x64
+SRAM_MODEL := grade/widemem/fakeram_256x128.v
 
 # the compact derivative's constraints, and the new SRAM's derate
 FLOW_SDC := $(GRADE_DIR)/flow.sdc
