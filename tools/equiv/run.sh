@@ -44,7 +44,10 @@ for vt in L R SL; do
         library_list+=("$libraries/asap7sc7p5t_$group")
     done
 done
-library_list+=("$libraries/fakeram_256x64.lib")
+# the seed SRAM views that make names (SRAM_VIEWS)
+for view in ${SRAM_VIEWS:-fakeram_256x64}; do
+    library_list+=("$libraries/$view.lib")
+done
 for library in "${library_list[@]}"; do
     [ -f "$library" ] || fail "missing library $library"
 done

@@ -11,9 +11,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source "$(dirname "$0")/cell_models.sh"
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 models=$platform/verilog/stdcell
+# the seed SRAM's model and view, as make names them (SRAM_MODEL, SRAM_MASTER)
+sram_model=$root/${SRAM_MODEL:-tb/models/fakeram_256x64.v}
 mkdir -p "$output"
 
-for file in "$netlist" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$root/tb/models/fakeram_256x64.v" \
+for file in "$netlist" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$sram_model" \
     "$root/model/seed_table.hex" "$root/tests/fourstate/fourstate_tb.sv"; do
     if [ ! -f "$file" ]; then
         echo "fourstate_netlist: missing $file" >&2
@@ -23,7 +25,7 @@ done
 
 : > "$output/files.f"
 cell_models "$models" "$output"
-echo "-v $root/tb/models/fakeram_256x64.v" >> "$output/files.f"
+echo "-v $sram_model" >> "$output/files.f"
 echo "$netlist" >> "$output/files.f"
 echo "$root/tests/fourstate/fourstate_tb.sv" >> "$output/files.f"
 

@@ -17,7 +17,7 @@ fi
 mkdir -p "$output"
 
 # the kit's sequential models cover the reset synchronizer and clock gate cells
-models=("$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$root/tb/models/fakeram_256x64.v")
+models=("$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$root/${SRAM_MODEL:-tb/models/fakeram_256x64.v}")
 for file in "${models[@]}" "${sources[@]}" "$root/model/seed_table.hex" "$root/tests/fourstate/fourstate_tb.sv"; do
     if [ ! -f "$file" ]; then
         echo "fourstate_sim: missing $file" >&2

@@ -14,8 +14,10 @@ platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 models=$platform/verilog/stdcell
 bench=${BENCH_DIR:-$root/build/eco/single_issue/tb}
 threads=${SIM_THREADS:-4}
+# the seed SRAM's model and view, as make names them (SRAM_MODEL, SRAM_MASTER)
+sram_model=$root/${SRAM_MODEL:-tb/models/fakeram_256x64.v}
 
-for file in "$netlist" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$root/tb/models/fakeram_256x64.v" \
+for file in "$netlist" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$sram_model" \
     "$bench/ddsu_tb.sv" "$root/model/seed_table.hex" "$root/tests/cases/workload.hex"; do
     if [ ! -f "$file" ]; then
         echo "idle_activity: missing $file" >&2
@@ -62,7 +64,7 @@ EOF
 : > "$output/files.f"
 cell_models "$models" "$output"
 {
-    echo "-v $root/tb/models/fakeram_256x64.v"
+    echo "-v $sram_model"
     echo "$netlist"
     echo "+incdir+$bench"
     echo "$bench/ddsu_tb.sv"

@@ -11,9 +11,11 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source "$(dirname "$0")/cell_models.sh"
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 models=$platform/verilog/stdcell
+# the seed SRAM's model and view, as make names them (SRAM_MODEL, SRAM_MASTER)
+sram_view=$platform/verilog/${SRAM_MASTER:-fakeram_256x64}.v
 mkdir -p "$output"
 
-for file in "$netlist" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$platform/verilog/fakeram_256x64.v"; do
+for file in "$netlist" "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$sram_view"; do
     if [ ! -f "$file" ]; then
         echo "scan_sim: missing $file" >&2
         exit 2
@@ -22,7 +24,7 @@ done
 
 : > "$output/files.f"
 cell_models "$models" "$output"
-echo "-v $platform/verilog/fakeram_256x64.v" >> "$output/files.f"
+echo "-v $sram_view" >> "$output/files.f"
 echo "$netlist" >> "$output/files.f"
 echo "$root/tests/scan/scan_tb.sv" >> "$output/files.f"
 
