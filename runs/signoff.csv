@@ -93,3 +93,22 @@ ddsu_single_issue,setup_slack_ns,0.031635
 ddsu_single_issue,synth_cells,24906
 ddsu_single_issue,timed_endpoints,18410
 ddsu_single_issue,wire_length_um,199532
+ddsu_widemem,bench_divide_interval_cycles,18.45
+ddsu_widemem,bench_divide_latency_cycles,39
+ddsu_widemem,bench_single_issue_interval_cycles,34
+ddsu_widemem,bench_sqrt_latency_cycles,54
+ddsu_widemem,bench_workload_end_ns,57026.8
+ddsu_widemem,bench_workload_start_ns,54423.7
+ddsu_widemem,cell_area_um2,4274.71
+ddsu_widemem,core_area_um2,12308.4
+ddsu_widemem,die_area_um2,12802.4
+ddsu_widemem,excepted_endpoints,864
+ddsu_widemem,exceptions,38
+ddsu_widemem,hold_slack_ns,0.015606
+ddsu_widemem,max_delays_ns,1.111
+ddsu_widemem,period_ns,1.111
+ddsu_widemem,power_mw,12.6592
+ddsu_widemem,setup_slack_ns,0.029992
+ddsu_widemem,synth_cells,25395
+ddsu_widemem,timed_endpoints,18364
+ddsu_widemem,wire_length_um,175764
