@@ -331,3 +331,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r31-widemem-first.rst
+   * - 32
+     - 03dd798
+     - wide-memory derivative with the seed spare cluster beside its SRAM, make signoff-widemem with --record: PASS (29 checks) and every own check; 12.659 mW, drop 0.44%
+     - +30.0
+     - 0
+     - +15.6
+     - 1 edge over the adjusted capacity, free tracks
+     - 0, 0
+     - 12,802
+     - r32-widemem.rst
