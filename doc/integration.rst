@@ -89,6 +89,15 @@ Releases
      - ``make handoff-1.3`` into ``build/handoff-1.3/``, from the compact
        derivative's own routed database (``build/grade-compact``), with
        constraint files that stand alone (Constraints of each set)
+   * - 1.4
+     - ``make handoff-1.4`` into ``build/handoff-1.4/``, from the
+       low-power build's own routed database (``build/grade-lowpower``),
+       with constraint files that stand alone
+   * - 1.5
+     - ``make handoff-1.5`` into ``build/handoff-1.5/``, from the
+       wide-memory derivative's own routed database
+       (``build/grade-widemem``), with constraint files that stand alone
+       and its slice placement script as ``slice_placement.tcl``
 
 The manifest of each set gives the commit it was built from and the
 verdict of the sign-off run that judged its GDS.
@@ -439,6 +448,107 @@ The SRAMs' clock gates are closed while ``scan_en`` is high, unlike the
 other clock gates, so shifting does not clock the SRAMs (Scan). The scan
 chains are nine, 522 and 523 flops in the core chains and 235 in the ring
 chain.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function and clocking with the seed table in
+two 256x128 SRAMs, the wide-memory derivative. It drops into release 1.4's
+place with no change to the parent: the die, the core, the pins with their
+layers, places and order, the supply straps and their ends on the north
+and south edges, the port budgets, the cycle figures and the boot, reset
+and scan procedures are release 1.4's, and the seed image loads as before.
+The sign-off command's frozen check compares its ports, pins, pin order
+and outline with release 1.0's routed database. Inside the block the
+netlist, floorplan, placement, clock tree and routing are its own, so its
+netlist, GDS, parasitics and timing models replace release 1.4's whole,
+and its constraints stand alone as release 1.4's.
+
+The two SRAMs stand north-south at the east edge of the core, flush with
+its north edge (x = 92.448 to 109.168 um and 120.096 to 136.816 um, y =
+7.512 to 91.512 um), in place of release 1.4's row of four along the north
+edge; the footprint's obstructions change accordingly and nothing else in
+the abstract does. A table write inside the block is a read-modify-write
+and takes two more core cycles; the ring's transfers still complete within
+the transfer bound, so boot is unchanged.
+
+Power at SS with 3.0 mW for each SRAM as the limits take it (run 32;
+estimates on the SRAMs' typical-only view), on the workload's back-to-back
+divides: 12.7 mW for release 1.5 against 13.0 mW for release 1.4, 101.3
+mW for eight against 104.0 mW, of which 6.0 mW a block is the SRAMs'
+allowance in both. The SRAMs leak 0.26 mW less, and the logic draws what
+release 1.4's did.
+
+The SRAMs' current now enters at the east edge. At the workload's 12.7
+mW (20.1 mA at 0.63 V) the 32 strap ends of a net carry 0.63 mA on
+average. ``VDD``'s ends east of x = 110 um carry more than in release 1.4
+(run 32, ``scripts/strap_currents.py`` on sign-off's drop analysis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VDD`` strap at x (um)
+     - south end (mA)
+     - north end (mA)
+   * - 111.24
+     - 0.58
+     - 0.84
+   * - 119.88
+     - 0.60
+     - 0.94
+   * - 128.52
+     - 0.66
+     - 1.40
+   * - 137.16
+     - 0.52
+     - 0.74
+
+The north end at x = 128.52 um, over the east SRAM, carries 1.40 mA, more
+than the 1.1 mA for which the parent's feed was derived; every other end of
+either net carries at most 1.03 mA. The parent should size its feed at that
+strap end for 1.4 mA, or accept the extra drop there. The block's own drop
+is 0.44% on ``VSS`` and 0.38% on ``VDD``, within its 1% share.
+
+For the parent release 1.5 differs from release 1.4 in these figures only
+(run 32; the clock figures by ``scripts/clock_report.tcl`` on sign-off's
+parasitics, SRAM clock pins included):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - ``clk`` insertion at SS, mean and latest
+     - 251.7, 263.0 ps
+     - 243.7, 250.5 ps
+   * - ``clk`` insertion at FF, mean and latest
+     - 147.3, 155.2 ps
+     - 144.1, 148.7 ps
+   * - power on the workload at SS (estimate)
+     - 13.0 mW
+     - 12.7 mW
+   * - static drop in the block, edge-fed (estimate)
+     - 0.41%
+     - 0.44%
+   * - most current at one strap end
+     - 1.29 mA
+     - 1.40 mA
+   * - register clock pins that the port delays count from (func)
+     - ``u_iter.special_data_1[43]$_DFF_P_/CLK``,
+       ``u_ring.readback[18]$_DFF_P_/CLK``
+     - ``u_iter.u_mul_den.accumulator_sum[13]$_DFF_P_/CLK``,
+       ``u_ring.packet_address[8]$_DFFE_PP_/CLK``
+   * - the same in shift
+     - ``u_unpack.unp_den[63]$_DFF_P_/CLK``,
+       ``u_ring.readback_valid$_DFFE_PP_/CLK``
+     - ``u_seed.hold_data[51]$_DFFE_PP_/CLK``,
+       ``u_ring.packet_word[20]$_DFFE_PP_/CLK``
+
+The SRAMs' clock gates are closed while ``scan_en`` is high, as in release
+1.4. The scan chains are nine, 530 and 531 flops in the core chains and
+235 in the ring chain.
 
 Footprint and keep-outs
 -----------------------
