@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] environment.tcl]
 set corner [load_routed_corner]
 set sdc [require SDC]
 
-# seed SRAMs
-set srams [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x64" *]
-if {[llength $srams] != 4} {
-    puts stderr "worst_paths: [llength $srams] instances of fakeram_256x64, not 4"
+# seed SRAMs, of the view that make names
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
+set srams [get_cells -hierarchical -quiet -filter "ref_name == $sram_master" *]
+if {[llength $srams] == 0} {
+    puts stderr "worst_paths: no instance of $sram_master"
     exit 2
 }
 
@@ -19,8 +20,14 @@ set field_left [expr {[$core xMin] + round($port_band * [$core dx])}]
 set field_right [expr {[$core xMax] - $dbu}]
 set field_bottom [expr {[$core yMin] + $dbu}]
 set field_top [$core yMax]
+# FIELD_WEST_OF_MACROS: the SRAMs stand at the east edge, and the field is west of them
 foreach sram $srams {
-    set field_top [expr {min($field_top, [[[sta::sta_to_db_inst $sram] getBBox] yMin] - 3 * $dbu)}]
+    set box [[sta::sta_to_db_inst $sram] getBBox]
+    if {[info exists ::env(FIELD_WEST_OF_MACROS)]} {
+        set field_right [expr {min($field_right, [$box xMin] - round(($::env(MACRO_HALO) + 1) * $dbu))}]
+    } else {
+        set field_top [expr {min($field_top, [$box yMin] - 3 * $dbu)}]
+    }
 }
 set columns 20
 set handle [open [require SLICE_SITES]]
@@ -32,12 +39,15 @@ set pitch [expr {($field_right - $field_left) / $columns}]
 set band_height [expr {($field_top - $field_bottom) / 4}]
 
 proc region {x y} {
-    global field_left field_top field_bottom pitch band_height columns
+    global field_left field_right field_top field_bottom pitch band_height columns
     if {$x < $field_left} {
         return "port band"
     }
     if {$y > $field_top} {
         return "SRAM row"
+    }
+    if {$x > $field_right} {
+        return "SRAM column"
     }
     set band [expr {min(3, max(0, ($field_top - $y) / $band_height))}]
     set column [expr {min($columns - 1, ($x - $field_left) / $pitch)}]
