@@ -103,6 +103,52 @@ The multipliers' bands lose some slack in the taller, narrower field
 it: global route closed at +15.3 ps and sign-off at +30.0 ps. The seed
 unit's paths, through the new selects and merge, keep more than 90 ps.
 
+Worst setup slack by part of the datapath on the routed designs, at SS on
+sign-off's parasitics (``make report-paths``; excerpt in
+``runs/r32-paths.txt``; release 1.4's from its routed database, whose DEF
+sum equals run 28's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - part
+     - release 1.4 (ps)
+     - run 32 (ps)
+   * - numerator multiplier
+     - +36.4
+     - +33.2
+   * - denominator multiplier
+     - +34.6
+     - +32.8
+   * - select fan-out
+     - +35.3
+     - +35.3
+   * - accumulate loop
+     - +32.9
+     - +30.0
+   * - next factor
+     - +39.0
+     - +36.5
+   * - remainder path
+     - +78.9
+     - +82.7
+   * - final rounding and pack
+     - +39.5
+     - +32.2
+   * - port inputs, port outputs
+     - +213.0, +96.1
+     - +73.2, +58.1
+   * - into and out of the SRAMs (estimates)
+     - +406.2, +377.7
+     - +369.5, +422.6
+   * - hold into the SRAMs at FF (estimates)
+     - +19.7
+     - +24.4
+
+The port inputs lose most, on ``iss_valid``'s enable of the issue unit's
+operand registers, which now spread over a taller field; they keep 73 ps.
+
 The current at the M9 strap ends, from sign-off's drop analysis
 (``scripts/strap_currents.py``), ``VDD``, east of x = 110 um:
 
