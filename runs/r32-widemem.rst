@@ -146,8 +146,9 @@ sum equals run 28's):
      - +19.7
      - +24.4
 
-The port inputs lose most, on ``iss_valid``'s enable of the issue unit's
-operand registers, which now spread over a taller field; they keep 73 ps.
+The port inputs lose most: their worst path, from ``iss_valid`` to the
+issue unit's operand registers, keeps 73 ps against 213 ps. Why that path
+is longer here was not traced.
 
 The current at the M9 strap ends, from sign-off's drop analysis
 (``scripts/strap_currents.py``), ``VDD``, east of x = 110 um:
