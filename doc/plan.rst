@@ -1273,3 +1273,20 @@ instance, so the SRAMs leak 0.26 mW less, and a table write costs two edges
 where a lookup costs one. The workload window has lookups only. With
 release 1.4's 13.0 mW, the holding register and the selects, about 12.8 to
 13.0 mW is expected, against the goal of 14.0 mW.
+
+Closure
+~~~~~~~
+
+The first routed build (run 31, ``runs/r31-widemem-first.rst``) used the
+low-power build's closure settings unchanged (the placer's aim at 0.85 of
+the router's capacity and the ECO stage's threshold-voltage recovery) and
+met every limit: 12.629 mW, +30.4 ps of setup at SS, +15.0 ps of hold at
+FF and 0.41% of drop, with 13% less wire than release 1.4. Global route
+ended with one gcell edge over its adjusted capacity, as in release 1.4,
+after 1,885 edges over at its first routes against 3,482. The placed
+multipliers read 14 to 16 ps below release 1.4's, which repair after the
+tree recovered. Two things changed for run 32, ``runs/r32-widemem.rst``:
+the seed unit's spare cluster, whose cells' centre fell on ``u_ram0``, now
+stands just outside the SRAM's halo, and sign-off reads the 256x64 view
+that ``[frozen]``'s start database places. No timing, power or routing
+setting was changed.
