@@ -17,13 +17,18 @@ if {[scan $window "%f %f %s" from_ns to_ns kind] != 3 || $to_ns <= $from_ns} {
 set stream [open $limits_file]
 set limits [read $stream]
 close $stream
-if {![regexp -line {^\s*macro_mw\.fakeram_256x64\s*=\s*([0-9.]+)} $limits -> sram_mw]} {
-    puts stderr "idle_power: $limits_file gives no macro_mw.fakeram_256x64"
+# the seed SRAM's view, as make names it (SRAM_MASTER)
+set sram_master fakeram_256x64
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} {
+    set sram_master $::env(SRAM_MASTER)
+}
+if {![regexp -line "^\\s*macro_mw\\.$sram_master\\s*=\\s*(\[0-9.\]+)" $limits -> sram_mw]} {
+    puts stderr "idle_power: $limits_file gives no macro_mw.$sram_master"
     exit 1
 }
-set srams [get_cells -quiet -filter "ref_name == fakeram_256x64" *]
+set srams [get_cells -quiet -filter "ref_name == $sram_master" *]
 if {[llength $srams] == 0} {
-    puts stderr "idle_power: the design has no fakeram_256x64"
+    puts stderr "idle_power: the design has no $sram_master"
     exit 1
 }
 
