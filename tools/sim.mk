@@ -107,18 +107,19 @@ IDLE_NETLIST ?= $(SI_RESULTS)/6_final.v
 IDLE_DEF ?= $(SI_RESULTS)/6_final.def
 IDLE_SPEF ?= build/signoff/ddsu_single_issue/parasitics/SS.spef
 IDLE_SDC ?= eco/single_issue/func.sdc
+IDLE_LIMITS ?= signoff/ddsu.limits.toml
 IDLE_DIR ?= $(CHECKS_DIR)/idle_power
 IDLE_WINDOW ?= idle
 IDLE_THREADS ?= 4
 
 .PHONY: idle-power
 idle-power: eco-tree
-	@for file in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF) $(IDLE_SDC); do \
+	@for file in $(IDLE_NETLIST) $(IDLE_DEF) $(IDLE_SPEF) $(IDLE_SDC) $(IDLE_LIMITS); do \
 		test -f $$file || { echo "idle-power: missing $$file" >&2; exit 1; }; \
 	done
 	SIM_THREADS=$(IDLE_THREADS) BENCH_DIR=$(CURDIR)/$(SI_BUILD)/tb tools/sim/idle_activity.sh $(IDLE_NETLIST) $(IDLE_DIR) $(IDLE_WINDOW)
 	$(call sta_run,$(IDLE_SDC)) NUM_CORES=$(IDLE_THREADS) LOG_DIR=$(abspath $(IDLE_DIR)) \
 		RUN_SCRIPT=$(CURDIR)/scripts/idle_power.tcl RUN_LOG_NAME_STEM=idle_power TIMING_CORNER=SS \
-		DESIGN=$(abspath $(IDLE_DEF)) SPEF=$(abspath $(IDLE_SPEF)) LIMITS=signoff/ddsu.limits.toml \
+		DESIGN=$(abspath $(IDLE_DEF)) SPEF=$(abspath $(IDLE_SPEF)) LIMITS=$(IDLE_LIMITS) \
 		ACTIVITY=$(abspath $(IDLE_DIR))/activity.txt WINDOW=$(abspath $(IDLE_DIR))/window.txt \
 		REPORT=$(abspath $(IDLE_DIR))/power.txt
