@@ -10,9 +10,14 @@ from picture import SRAM, Canvas, fail, inputs, read_def, read_lefs
 # less the SRAMs with their halos, in bins of about 5 um, as a table and a picture
 SCRIPT = "density_map"
 def_path, png_path, lef_dir = inputs(
-    SCRIPT, globals(), "klayout -zz -r density_map.py -rd def=DEF -rd png=PNG [-rd halo=UM] [-rd lef_dir=DIR]",
+    SCRIPT, globals(), "klayout -zz -r density_map.py -rd def=DEF -rd png=PNG [-rd halo=UM] [-rd keepout=row|each] [-rd lef_dir=DIR]",
     ("def", "png"), {"def": "file"})
 halo = float(globals().get("halo") or 2.16)
+# keepout=row: the SRAMs' bounding box, a row with its channels (releases 1.0 to 1.4);
+# keepout=each: each SRAM with its halo alone, where a channel holds logic
+keepout_mode = globals().get("keepout") or "row"
+if keepout_mode not in ("row", "each"):
+    fail(SCRIPT, "keepout is '%s', not row or each" % keepout_mode)
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
 sizes, classes = read_lefs(SCRIPT, lef_dir)
@@ -27,10 +32,19 @@ core = pya.DBox(min(r[0] for r in rows) / units, min(r[1] for r in rows) / units
 rams = [box for name, master, box in cells if master == SRAM]
 if not rams:
     fail(SCRIPT, "no SRAM in " + def_path)
-row = rams[0]
-for box in rams[1:]:
-    row = row + box
-keepouts = [row.enlarged(halo, halo) & core]
+if keepout_mode == "row":
+    row = rams[0]
+    for box in rams[1:]:
+        row = row + box
+    keepouts = [row.enlarged(halo, halo) & core]
+    keepout_words = "SRAM row with channels and %.2f um halos" % halo
+else:
+    keepouts = [box.enlarged(halo, halo) & core for box in rams]
+    for index, first in enumerate(keepouts):
+        for second in keepouts[index + 1:]:
+            if first.overlaps(second):
+                fail(SCRIPT, "two SRAMs' halos overlap, so keepout=each would count their room twice")
+    keepout_words = "%d SRAMs with %.2f um halos" % (len(rams), halo)
 logic = [(name, master, box) for name, master, box in cells
          if master != SRAM and not PHYSICAL.match(master)]
 if not logic:
@@ -62,8 +76,8 @@ cell_area = sum(box.area() for name, master, box in logic)
 keepout_area = sum(keep.area() for keep in keepouts)
 free_area = core.area() - keepout_area
 print("density_map: %s" % def_path)
-print("core %.3f x %.3f um, %.1f um2; SRAM row with channels and %.2f um halos %.1f um2; room %.1f um2"
-      % (core.width(), core.height(), core.area(), halo, keepout_area, free_area))
+print("core %.3f x %.3f um, %.1f um2; %s %.1f um2; room %.1f um2"
+      % (core.width(), core.height(), core.area(), keepout_words, keepout_area, free_area))
 print("standard cells %d, %.1f um2: density %.1f%% of the room" % (len(logic), cell_area, 100 * cell_area / free_area))
 levels = (0.5, 0.6, 0.7, 0.8, 0.9)
 labels = ["below 50%", "50 to 60%", "60 to 70%", "70 to 80%", "80 to 90%", "90% and above"]
