@@ -153,12 +153,10 @@ include eco/single_issue/rules.mk
 include grade/rules.mk
 include flow/handoff.mk
 
-# every configuration, one whole sign-off run at a time. Releases 1.0 to 1.4
-# must also rebuild their hand-off sets exactly as runs 15, 20, 25 and 28
+# every configuration, one whole sign-off run at a time. Releases 1.0 to 1.5
+# must also rebuild their hand-off sets exactly as runs 15, 20, 25, 28 and 33
 # released them; each GDS carries the date of its merge, so its routed DEF is
-# compared instead. The wide-memory derivative's run passes with SIGNOFF OPEN
-# while all that fails is listed in tb/pending. Any other failure fails the
-# target.
+# compared instead. Any failure fails the target.
 RELEASE_1_0_DEF_SHA256 := 16b2c1d1e777cedc16df0837662ca141961a77b3b035cca0aba690ffca61a26a
 RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
 # recorded by a rebuild of release 1.2's commit, whose GDS equals run 20's with
@@ -169,6 +167,8 @@ RELEASE_1_3_DEF_SHA256 := 20e7cc9136cb7d247fb2199704c0ef11aadd3fca65cde31534ac85
 # recorded by a rebuild of release 1.4's commit, whose GDS equals run 28's with
 # the header dates zeroed (runs/r29-release-1.4-def.rst)
 RELEASE_1_4_DEF_SHA256 := 40d7e7f9a0480e4efebd033f30807c5e99b2a828acc03d03ec86691a37044345
+# recorded by run 33, the release run of release 1.5 (runs/r33-release.rst)
+RELEASE_1_5_DEF_SHA256 := 0aa84fe39f28ce71a82f1c683e30616e137fbd37eadb636ec01ee6cfe1482705
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -195,6 +195,9 @@ signoff:
 	$(TOP_MAKE) handoff-1.4 && python3 scripts/release_sums.py runs/r28-manifest-1.4.txt build/handoff-1.4 \
 		--through ddsu.gds=build/grade-lowpower/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_4_DEF_SHA256) \
 		|| echo "release 1.4: hand-off set differs from run 28" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-widemem || echo "wide-memory derivative" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) signoff-widemem || echo "release 1.5" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) handoff-1.5 && python3 scripts/release_sums.py runs/r33-manifest-1.5.txt build/handoff-1.5 \
+		--through ddsu.gds=build/grade-widemem/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_5_DEF_SHA256) \
+		|| echo "release 1.5: hand-off set differs from run 33" >> $(SIGNOFF_FAILURES)
 	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 
