@@ -341,3 +341,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r32-widemem.rst
+   * - 33
+     - 96dfb6f
+     - release 1.5: make signoff with --release for all six configurations on a clean clone, 103 minutes; every one PASS, the 1.0 to 1.4 sets equal to their manifests; make handoff-1.5
+     - +31.6, +31.6, +30.5, +48.1, +32.9, +30.0
+     - 0
+     - +17.1, +17.3, +16.9, +13.0, +12.5, +15.6
+     - as runs 11, 17, 24, 27 and 32
+     - 0, 0
+     - 12,802; 11,467
+     - r33-release.rst
