@@ -16,11 +16,10 @@ Hand-off set
 ------------
 
 ``make signoff`` from a clean checkout signs off every release and writes
-the sets of releases 1.0 to 1.3 into ``build/handoff-1.0/``,
-``build/handoff/`` (release 1.1), ``build/handoff-1.2/`` and
-``build/handoff-1.3/``, which it compares with the sets that runs 15, 20
-and 25 released. ``make handoff-1.4`` then writes the low-power build's
-set into ``build/handoff-1.4/`` (Releases, below). Each copies what the flow and its views stage made from
+the sets of releases 1.0 to 1.5 into ``build/handoff-1.0/``,
+``build/handoff/`` (release 1.1) and ``build/handoff-1.2/`` to
+``build/handoff-1.5/``, which it compares with the sets that runs 15, 20,
+25, 28 and 33 released (Releases, below). Each copies what the flow and its views stage made from
 that release's signed-off database and adds nothing of its own but the
 manifest. It refuses to write the set unless the sign-off
 report of the same build exists, is newer than the GDS and judged exactly
@@ -477,7 +476,9 @@ estimates on the SRAMs' typical-only view), on the workload's back-to-back
 divides: 12.7 mW for release 1.5 against 13.0 mW for release 1.4, 101.3
 mW for eight against 104.0 mW, of which 6.0 mW a block is the SRAMs'
 allowance in both. The SRAMs leak 0.26 mW less, and the logic draws what
-release 1.4's did.
+release 1.4's did. With the unit idle (the same 32-cycle analysis as
+release 1.4's, ``make idle-power`` on run 33's build) the estimate is 9.2
+mW against 9.4 mW, 73.8 mW for eight against 75.1 mW.
 
 The SRAMs' current now enters at the east edge. At the workload's 12.7
 mW (20.1 mA at 0.63 V) the 32 strap ends of a net carry 0.63 mA on
