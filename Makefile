@@ -172,32 +172,22 @@ RELEASE_1_5_DEF_SHA256 := 0aa84fe39f28ce71a82f1c683e30616e137fbd37eadb636ec01ee6
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# one release: its sign-off, then its rebuilt hand-off set against the manifest of
+# its release run, the GDS through the routed DEF's released sum
+# $(call release_signoff,RELEASE,SIGNOFF_TARGET,HANDOFF_TARGET,ROUTED_DEF,DEF_SHA256,RUN)
+define release_signoff
+$(TOP_MAKE) $(2) || echo "release $(1)" >> $(SIGNOFF_FAILURES)
+$(TOP_MAKE) $(3) && python3 scripts/release_sums.py runs/r$(6)-manifest-$(1).txt build/$(3) --through ddsu.gds=$(4):$(5) || echo "release $(1): hand-off set differs from run $(6)" >> $(SIGNOFF_FAILURES)
+endef
+
 .PHONY: signoff
 signoff:
 	rm -f $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-base || echo "release 1.0" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) handoff-1.0 && python3 scripts/release_sums.py runs/r15-manifest-1.0.txt build/handoff-1.0 \
-		--through ddsu.gds=$(ECO_RESULTS)/6_final.def:$(RELEASE_1_0_DEF_SHA256) \
-		|| echo "release 1.0: hand-off set differs from run 15" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-$(SI_NAME) || echo "release 1.1" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) handoff && python3 scripts/release_sums.py runs/r15-manifest-1.1.txt build/handoff \
-		--through ddsu.gds=$(SI_RESULTS)/6_final.def:$(RELEASE_1_1_DEF_SHA256) \
-		|| echo "release 1.1: hand-off set differs from run 15" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-1ghz || echo "release 1.2" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) handoff-1.2 && python3 scripts/release_sums.py runs/r20-manifest-1.2.txt build/handoff-1.2 \
-		--through ddsu.gds=build/grade-1ghz/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_2_DEF_SHA256) \
-		|| echo "release 1.2: hand-off set differs from run 20" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-compact || echo "release 1.3" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) handoff-1.3 && python3 scripts/release_sums.py runs/r25-manifest-1.3.txt build/handoff-1.3 \
-		--through ddsu.gds=build/grade-compact/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_3_DEF_SHA256) \
-		|| echo "release 1.3: hand-off set differs from run 25" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-lowpower || echo "release 1.4" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) handoff-1.4 && python3 scripts/release_sums.py runs/r28-manifest-1.4.txt build/handoff-1.4 \
-		--through ddsu.gds=build/grade-lowpower/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_4_DEF_SHA256) \
-		|| echo "release 1.4: hand-off set differs from run 28" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) signoff-widemem || echo "release 1.5" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) handoff-1.5 && python3 scripts/release_sums.py runs/r33-manifest-1.5.txt build/handoff-1.5 \
-		--through ddsu.gds=build/grade-widemem/results/asap7/ddsu/eco/6_final.def:$(RELEASE_1_5_DEF_SHA256) \
-		|| echo "release 1.5: hand-off set differs from run 33" >> $(SIGNOFF_FAILURES)
+	$(call release_signoff,1.0,signoff-base,handoff-1.0,$(ECO_RESULTS)/6_final.def,$(RELEASE_1_0_DEF_SHA256),15)
+	$(call release_signoff,1.1,signoff-$(SI_NAME),handoff,$(SI_RESULTS)/6_final.def,$(RELEASE_1_1_DEF_SHA256),15)
+	$(call release_signoff,1.2,signoff-1ghz,handoff-1.2,build/grade-1ghz/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_2_DEF_SHA256),20)
+	$(call release_signoff,1.3,signoff-compact,handoff-1.3,build/grade-compact/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_3_DEF_SHA256),25)
+	$(call release_signoff,1.4,signoff-lowpower,handoff-1.4,build/grade-lowpower/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_4_DEF_SHA256),28)
+	$(call release_signoff,1.5,signoff-widemem,handoff-1.5,build/grade-widemem/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_5_DEF_SHA256),33)
 	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 
