@@ -17,11 +17,8 @@ if {[scan $window "%f %f %s" from_ns to_ns kind] != 3 || $to_ns <= $from_ns} {
 set stream [open $limits_file]
 set limits [read $stream]
 close $stream
-# the seed SRAM's view, as make names it (SRAM_MASTER)
-set sram_master fakeram_256x64
-if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} {
-    set sram_master $::env(SRAM_MASTER)
-}
+# the seed SRAM's view, as make names it
+set sram_master [require SRAM_MASTER value]
 if {![regexp -line "^\\s*macro_mw\\.$sram_master\\s*=\\s*(\[0-9.\]+)" $limits -> sram_mw]} {
     puts stderr "idle_power: $limits_file gives no macro_mw.$sram_master"
     exit 1
