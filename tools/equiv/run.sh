@@ -74,6 +74,7 @@ timeout 600 env EQUIV_DB="$database" EQUIV_NETLIST="$work/in/placed.v" laypnr -e
     > "$work/netlist.log" 2>&1 || fail "netlist not written, see $work/netlist.log"
 python3 "$root/tools/equiv/netlist_copy.py" "$work/in/placed.v" "$work/in/net.v" \
     --drop-output scan_out --drop-output ring_scan_out ${fault:+--fault} \
+    ${EQUIV_FAULT_INSTANCE:+--fault-instance "$EQUIV_FAULT_INSTANCE"} \
     | sed 's/^/equiv: /' || fail "netlist copy not written"
 
 # job
