@@ -16,7 +16,14 @@ ROUNDING = {
     2: decimal.ROUND_CEILING,
     3: decimal.ROUND_FLOOR,
     4: decimal.ROUND_HALF_UP,
+    5: decimal.ROUND_HALF_DOWN,
+    6: decimal.ROUND_UP,
+    7: decimal.ROUND_05UP,
 }
+
+# mode sets: releases 1.0 to 1.5 round 5 to 7 as 0, release 1.6 has all eight
+RELEASED_MODES = 5
+ALL_MODES = 8
 
 # decimal's conditions (DivisionUndefined and the rest) arrive as InvalidOperation
 FLAG_OF_SIGNAL = (
@@ -28,13 +35,13 @@ FLAG_OF_SIGNAL = (
 )
 
 
-def rounding_mode(rm):
-    return rm if 0 <= rm <= 4 else 0
+def rounding_mode(rm, modes=RELEASED_MODES):
+    return rm if 0 <= rm < modes else 0
 
 
-def context(rm):
+def context(rm, modes=RELEASED_MODES):
     return decimal.Context(prec=16, Emax=384, Emin=-383, clamp=1, capitals=1,
-                           rounding=ROUNDING[rounding_mode(rm)], traps=[], flags=[])
+                           rounding=ROUNDING[rounding_mode(rm, modes)], traps=[], flags=[])
 
 
 def to_decimal(word):
@@ -69,25 +76,27 @@ def flags_of(ctx):
     return flags
 
 
-def divide(word_a, word_b, rm):
-    ctx = context(rm)
+def divide(word_a, word_b, rm, modes=RELEASED_MODES):
+    ctx = context(rm, modes)
     result = ctx.divide(to_decimal(word_a), to_decimal(word_b))
     return from_decimal(result), flags_of(ctx)
 
 
-def round_root(root, remainder, rm):
+def round_root(root, remainder, rm, modes=RELEASED_MODES):
     # the root is never exactly halfway, because (r + 1/2)^2 is not an integer
     if remainder == 0:
         return root
-    mode = rounding_mode(rm)
-    if mode in (0, 4):
+    mode = rounding_mode(rm, modes)
+    if mode in (0, 4, 5):
         return root + 1 if remainder > root else root
-    if mode == 2:
+    if mode in (2, 6):
+        return root + 1
+    if mode == 7 and root % 10 in (0, 5):
         return root + 1
     return root
 
 
-def square_root(word_a, rm):
+def square_root(word_a, rm, modes=RELEASED_MODES):
     value = dpd.decode(word_a)
     kind, sign, coefficient, exponent = value
 
@@ -120,17 +129,17 @@ def square_root(word_a, rm):
             result_exponent += 1
         return dpd.finite(0, root, result_exponent), 0
 
-    rounded = round_root(root, remainder, rm)
+    rounded = round_root(root, remainder, rm, modes)
     if rounded == 10 ** 16:
         rounded //= 10
         result_exponent += 1
     return dpd.finite(0, rounded, result_exponent), INEXACT
 
 
-def compute(word_a, word_b, is_sqrt, rm):
+def compute(word_a, word_b, is_sqrt, rm, modes=RELEASED_MODES):
     if is_sqrt:
-        return square_root(word_a, rm)
-    return divide(word_a, word_b, rm)
+        return square_root(word_a, rm, modes)
+    return divide(word_a, word_b, rm, modes)
 
 
 def decimal_square_root(word_a, rm):
