@@ -4,7 +4,7 @@ set corner [load_routed_corner]
 set sdc [require SDC]
 
 # seed SRAMs, of the view that make names
-set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
+set sram_master [require SRAM_MASTER value]
 set srams [get_cells -hierarchical -quiet -filter "ref_name == $sram_master" *]
 if {[llength $srams] == 0} {
     puts stderr "worst_paths: no instance of $sram_master"
