@@ -8,9 +8,10 @@ from picture import SRAM, Canvas, fail, inputs, read_def, read_lefs, section
 
 SCRIPT = "eco_picture"
 def_path, report_path, png_path, lef_dir = inputs(
-    SCRIPT, globals(), "klayout -zz -r eco_picture.py -rd def=DEF -rd report=ECO_REPORT -rd png=PNG [-rd prefix=NET_PREFIX]",
+    SCRIPT, globals(), "klayout -zz -r eco_picture.py -rd def=DEF -rd report=ECO_REPORT -rd png=PNG [-rd prefix=NET_PREFIX] [-rd release=BASE_RELEASE]",
     ("def", "report", "png"), {"def": "file", "report": "file"})
 prefix = globals().get("prefix") or "single_issue_"
+release = globals().get("release") or "1.0"
 
 sizes, classes = read_lefs(SCRIPT, lef_dir)
 text, units, die, cells = read_def(SCRIPT, def_path, sizes)
@@ -69,7 +70,9 @@ for name, members in nets.items():
 region = pya.DBox()
 for name in list(used) + sorted(joined):
     region += boxes[name]
+# room on the right for the cluster names
 region = region.enlarged(10, 6)
+region.right = region.right + 22
 clusters = {}
 for name in used:
     cluster = name.split("_")[1]
@@ -79,8 +82,8 @@ for cluster, box in clusters.items():
     canvas.text(text_layer, "%s cluster, %d taken" % (cluster, count), box.right + 1.5, box.center().y, center=False)
 
 left, bottom, right, top = region.left, region.bottom, region.right, region.top
-entries = [([[used_layer]], "spares taken"), ([[joined_layer]], "release 1.0 cells joined"),
+entries = [([[used_layer]], "spares taken"), ([[joined_layer]], "release %s cells joined" % release),
            ([[spare_layer]], "free spares"), ([[logic_layer]], "other cells"), ([[net_layer]], "new nets, as flylines")]
 y = canvas.legend(text_layer, entries, left, right, bottom)
 canvas.save(png_path, pya.DBox(left, y - 2, right, top))
-print("eco_picture: %d spares taken, %d release 1.0 cells joined, %d new nets -> %s" % (len(used), len(joined), len(nets), png_path))
+print("eco_picture: %d spares taken, %d release %s cells joined, %d new nets -> %s" % (len(used), len(joined), release, len(nets), png_path))
