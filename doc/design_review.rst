@@ -505,3 +505,89 @@ taken into the plan, and one was answered without a change.
      - the check on the 25 slice reports of releases 1.0 to 1.4 (all pass,
        output identical), and on reports with a register moved into the
        next column and a box wider than its slot (both fail)
+
+Release 1.6
+-----------
+
+The plan of release 1.6 (doc/plan.rst, Rounding modes 5 to 7) was reviewed
+before the ECO was designed, against the requirements, the released unpack
+and pack RTL, the reference model and its vector generator, release 1.5's
+patch, build files and routed timing, the spare-cell script and release
+1.1's ECO script and configuration, without running anything. Four faults
+(R1 to R4) and some lesser points (R5) were shown, and all were taken into
+the plan. The ids are those of this review, not of the first table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The released vector sets cycle the mode through all eight encodings
+       (a quarter of their lines are at 5 to 7) and expect the mode 0
+       result, so a correct release 1.6 fails them: 1 / 3 at ``iss_rm`` 6
+       expects 0.3333333333333333 where 0.3333333333333334 is right.
+       Changing the model in place also breaks its own root check and the
+       benches of releases 1.0 to 1.5.
+     - high
+     - The model takes a mode-set switch whose default is the released
+       set. Release 1.6 has its own vector sets in ``eco/rounding/cases``,
+       written by ``eco/rounding/vectors.py``: the released operands with
+       every line at 5 to 7 computed again, and directed cases.
+       ``tests/cases`` and the model's released checks stay.
+     - ``make model-check`` (tests/cases regenerate unchanged) and
+       ``make rounding-model-check``; the release run's benches of
+       releases 1.0 to 1.5 on the released vectors and of release 1.6 on
+       its own (run 36)
+   * - R2
+     - 3000000000000001 / 2 at ``iss_rm`` 4 is an exact tie. Ties away gives
+       1500000000000001, but a join for modes 5 to 7 selected by ``rm[2]``
+       alone also takes mode 4 and gives 1500000000000000.
+     - high
+     - The join selects on ``rm[2] & (rm[1] | rm[0])``.
+     - the directed ties in modes 0, 4, 5, 6 and 7 with an even and an
+       odd last digit in release 1.6's ``range.hex``; the equivalence of
+       the ECO netlist with the patched RTL (runs 34 and 35)
+   * - R3
+     - The new decision takes about 25 cells, more than one spare cluster
+       holds of some kinds, and synthesis may have written the decision
+       out more than once, so one join would leave a copy on the old
+       function.
+     - high
+     - Before the first attempt the decision was mapped onto the spare
+       kinds, existing nets that carry a needed term were found by their
+       function and reused, and every net that carries the decision was
+       found by its function. The script joins each one not taken from
+       another, and stops if the mode reaches a register by another path.
+     - the ECO record's table of spares by kind and cluster; the
+       equivalence of the ECO netlist with the patched RTL, and its
+       failure with one ECO gate swapped (run 34)
+   * - R4
+     - The mode registers drive QN only, so wiring the ``acc_rm`` register
+       outputs straight to the unpack stage register's inputs inverts the
+       mode. Inverters put in that path sit where the worst hold at FF is
+       +15.6 ps.
+     - high
+     - The script takes a true net of each bit: each ``acc_rm`` QN has an
+       existing inverter, whose output now drives the stage register. The
+       path is read for hold at FF before detailed routing.
+     - hold at FF on ``acc_rm`` to ``stage_rm`` in the ECO record (+39 ps
+       routed); the bench's modes 0 to 7 on the ECO netlist in sign-off's
+       gate simulation (run 35)
+   * - R5
+     - Lesser points: the +32.2 ps quoted for the final rounding stage is
+       another path, so the decision's own slack is measured first; "the
+       join is placed" contradicted "no cell is placed"; the all-layer
+       fallback must keep ``cells_removed``, ``cells_moved`` and
+       ``cells_resized`` at 0.
+     - low
+     - The decision's own slack in release 1.5 (+81.6 ps at SS) is in the
+       plan and the ECO was budgeted against it; each join uses the spare
+       nearest its driver; the configuration holds all four cell counts
+       at 0, since no fallback was needed.
+     - the ECO record (run 34); sign-off's goals on the four cell counts
+       (run 35)

@@ -97,6 +97,11 @@ Releases
        wide-memory derivative's own routed database
        (``build/grade-widemem``), with constraint files that stand alone
        and its slice placement script as ``slice_placement.tcl``
+   * - 1.6
+     - ``make handoff-1.6`` into ``build/handoff-1.6/``, from the routed
+       database of the release 1.6 ECO, which is release 1.5's database
+       with the rounding modes 5 to 7 made in metal, with constraint files
+       that stand alone and release 1.5's slice placement script
 
 The manifest of each set gives the commit it was built from and the
 verdict of the sign-off run that judged its GDS.
@@ -482,7 +487,7 @@ mW against 9.4 mW, 73.8 mW for eight against 75.1 mW.
 
 The SRAMs' current now enters at the east edge. At the workload's 12.7
 mW (20.1 mA at 0.63 V) the 32 strap ends of a net carry 0.63 mA on
-average. ``VDD``'s ends east of x = 110 um carry more than in release 1.4
+average. ``VDD``'s ends over the SRAMs carry more than in release 1.4
 (run 32, ``scripts/strap_currents.py`` on sign-off's drop analysis):
 
 .. list-table::
@@ -491,6 +496,9 @@ average. ``VDD``'s ends east of x = 110 um carry more than in release 1.4
    * - ``VDD`` strap at x (um)
      - south end (mA)
      - north end (mA)
+   * - 102.60
+     - 0.63
+     - 1.26
    * - 111.24
      - 0.58
      - 0.84
@@ -504,10 +512,13 @@ average. ``VDD``'s ends east of x = 110 um carry more than in release 1.4
      - 0.52
      - 0.74
 
-The north end at x = 128.52 um, over the east SRAM, carries 1.40 mA, more
-than the 1.1 mA for which the parent's feed was derived; every other end of
-either net carries at most 1.03 mA. The parent should size its feed at that
-strap end for 1.4 mA, or accept the extra drop there. The block's own drop
+The north end at x = 128.52 um, over the east SRAM, carries 1.40 mA, and
+the one at x = 102.60 um, over the west SRAM, 1.26 mA, more than the 1.1
+mA for which the parent's feed was derived; every other end of either net
+carries at most 1.03 mA. An earlier issue of these notes gave the end at
+x = 128.52 um alone; the same drop analysis gives both. The parent should
+size its feed at those two strap ends for 1.4 mA, or accept the extra drop
+there. Release 1.6 brings every end under 1.1 mA in metal (Release 1.6). The block's own drop
 is 0.44% on ``VSS`` and 0.38% on ``VDD``, within its 1% share.
 
 For the parent release 1.5 differs from release 1.4 in these figures only
@@ -550,6 +561,67 @@ parasitics, SRAM clock pins included):
 The SRAMs' clock gates are closed while ``scan_en`` is high, as in release
 1.4. The scan chains are nine, 530 and 531 flops in the core chains and
 235 in the ring chain.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ``iss_rm`` encodings 5, 6 and 7 given the
+General Decimal Arithmetic's round-half-down, round-up and round-05up
+(doc/interface.rst, Rounding modes). Release 1.5 rounds these encodings as
+0, so the core's decode may send them only to a release 1.6 macro; on an
+earlier release they must still be emulated. Modes 0 to 4, the flags, the
+cycle figures, the ring, the control and status registers and the seed
+image are unchanged.
+
+The change is made in metal on release 1.5's routed database, so nothing
+changes at the pins: the die, the pins with their layers, places and order,
+the SRAM places, the footprint's obstructions and the M9 strap ends where
+the parent feeds the block are release 1.5's. The sign-off command's frozen
+check finds ports, placement, base layers, pins, pin order and outline
+equal to release 1.5's routed DEF. Metal changes on M1 to M7 for 53 nets
+(23 spare cells join the logic), and 34 ``VDD`` vias from M5 to M6 over the
+two SRAMs, within 8.64 um of the north edge, are removed so that every M9
+strap end carries at most 1.1 mA. The netlist, GDS, LEF, parasitics and
+timing models replace release 1.5's. The hand-off constraints are release
+1.5's written again from the ECO's routed tree: ``func.sdc`` is identical,
+and ``shift.sdc`` counts the core clock's port delays from
+``u_seed.hold_data[31]$_DFFE_PP_/CLK`` in place of ``hold_data[51]``,
+whose arrivals are equal at SS and differ by 0.03 ps at FF.
+
+For the parent release 1.6 differs from release 1.5 in these figures only
+(run 35; power, drop and currents are estimates on the SRAMs' typical-only
+view):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - worst setup slack at SS
+     - +30.0 ps
+     - +27.1 ps (the rounding decision)
+   * - power on the workload at SS
+     - 12.659 mW
+     - 12.660 mW
+   * - ``VDD`` static drop in the block, edge-fed
+     - 0.38%
+     - 0.41% (``VSS`` 0.44%, unchanged)
+   * - most current at one ``VDD`` strap end
+     - 1.40 mA (x = 128.52 um, north)
+     - 0.85 mA (x = 128.52 um, south)
+   * - register clock pins that the port delays count from (shift)
+     - ``u_seed.hold_data[51]$_DFFE_PP_/CLK``,
+       ``u_ring.packet_word[20]$_DFFE_PP_/CLK``
+     - ``u_seed.hold_data[31]$_DFFE_PP_/CLK``,
+       ``u_ring.packet_word[20]$_DFFE_PP_/CLK``
+
+Every strap end of either net now carries at most 1.03 mA (``VSS``, as in
+release 1.5), within the 1.1 mA for which the parent's feed was derived.
+The clock insertion, skew and SRAM clock pins, the hold slack and the scan
+chains are release 1.5's. The idle power was not measured again; the ECO
+adds 23 gates on a path that does not switch while the unit is idle.
 
 Footprint and keep-outs
 -----------------------

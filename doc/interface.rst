@@ -188,8 +188,22 @@ Rounding modes
      - toward negative infinity
    * - 4
      - round to nearest, ties away from zero
-   * - 5, 6, 7
-     - reserved, rounded as 0
+   * - 5
+     - round to nearest, ties toward zero (round half down)
+   * - 6
+     - away from zero (round up)
+   * - 7
+     - round 05up: toward zero, unless the last kept digit would be 0 or 5,
+       which is then incremented
+
+Modes 5 to 7 are the General Decimal Arithmetic's round-half-down, round-up
+and round-05up, and apply from release 1.6. Releases 1.0 to 1.5 round
+encodings 5, 6 and 7 as 0. Every mode rounds normal, subnormal and clamped
+divide results and square roots alike, and flags follow the rules below
+whatever the mode. Overflow gives an infinity in modes 0, 4, 5 and 6, the
+largest finite number in modes 1 and 7, and depends on the sign in modes 2
+and 3. A round-05up increment never carries, because it turns a last digit
+of 0 or 5 into 1 or 6.
 
 Operations
 ----------

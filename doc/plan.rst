@@ -1290,3 +1290,206 @@ the seed unit's spare cluster, whose cells' centre fell on ``u_ram0``, now
 stands just outside the SRAM's halo, and sign-off reads the 256x64 view
 that ``[frozen]``'s start database places. No timing, power or routing
 setting was changed.
+
+Rounding modes 5 to 7
+---------------------
+
+Release 1.6 is release 1.5 with the three reserved encodings of ``iss_rm``
+given the General Decimal Arithmetic's further rounding modes:
+round-half-down (5), round-up (6) and round-05up (7). Release 1.5's base
+layers are kept. The change is made in metal on release 1.5's spare cells,
+on its routed database, as release 1.1's was on release 1.0's, and nothing
+changes at the pins, in the ring, in the registers, in the seed image or in
+the cycle figures (lone divide 39 cycles, loaded interval 18.45, single
+issue 34). The RTL is release 1.5's patched copy with one more patch
+(``eco/rounding/rtl.patch``), which make applies to a copy
+(``build/eco/rounding/tree``), so that ``rtl/`` and the released patches
+stay as released; the reason for a change after freeze is the new
+function. The limits are ``signoff/ddsu_rounding.limits.toml``, release
+1.5's. The files are in ``eco/rounding``, and the stages run in release
+1.5's flow (``make eco-rounding``, ``make signoff-rounding``, ``make
+handoff-1.6``).
+
+Decision
+~~~~~~~~
+
+Every input of the increment decision is a stage-1 register of the pack
+unit: ``stage1_rm``, ``stage1_sign``, ``stage1_round_digit``,
+``stage1_sticky`` and ``stage1_kept``, whose low digit is the last kept
+digit. The result is inexact when the round digit or the sticky bit is not
+zero (Pack, Rounding position).
+
+.. list-table:: increment of the kept digits in the new modes
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - ``rm``
+     - mode
+     - increment when
+   * - 5
+     - round half down
+     - ``r > 5``, or ``r = 5`` and sticky
+   * - 6
+     - round up
+     - inexact
+   * - 7
+     - round 05up
+     - inexact, and the last kept digit is 0 or 5
+
+The new decision stands beside the released one and is joined to it by a
+select on modes 5 to 7, ``rm[2] & (rm[1] | rm[0])``. A select on ``rm[2]``
+alone would also take mode 4 (design review, Release 1.6, R2). In modes 5
+to 7 the released decision is the half-even term, so no released term has
+to be forced off. Every copy of the decision's output gets its own join.
+
+Overflow gives an infinity in modes 5 and 6 and the largest finite number,
+with the result's sign, in mode 7. The released overflow-to-infinity term
+(modes 0 and 4, mode 2 when positive, mode 3 when negative) is therefore
+joined with modes 5 and 6, which is ``select & ~(rm[1] & rm[0])``.
+
+A subnormal result is rounded at the digit that its exponent allows, from
+the same stage-1 registers, so the new modes need nothing of their own
+there, and a clamped result is exact. A round-05up increment never
+carries, because it turns a last digit of 0 or 5 into 1 or 6. Flags follow
+the released rules in every mode: inexact whenever the discarded part is
+not zero, overflow and underflow as before.
+
+A square root passes through the same pack unit and is rounded by the same
+decision. Because a root is never exactly halfway, mode 5 rounds a root as
+mode 4 does. The model rounds its own roots in the new modes from the
+integer square root and its remainder (doc/plan/model.rst), and the model
+takes a mode-set switch: the released set, in which 5 to 7 round as 0, for
+releases 1.0 to 1.5, and the eight-mode set for release 1.6.
+
+Unpack stage register
+~~~~~~~~~~~~~~~~~~~~~
+
+The unpack unit's stage-1 register ``stage_rm`` took ``acc_rm`` with 5 to 7
+mapped to 0. It now takes ``acc_rm`` as it is. The three mode bits already
+travel on to the pack unit, so nothing else in the pipeline changes.
+
+ECO
+~~~
+
+``eco/rounding/eco.tcl`` runs on release 1.5's routed database. It finds
+the registers by their RTL names and every net that it reuses by its logic
+function over the 13 stage-1 bits above, evaluated for all 8,192 input
+combinations from the cells' Liberty functions, so that it stops on any
+other database. No cell is placed, moved or resized. A spare is used as
+placed, with its tie connections removed, only the changed nets are routed
+again, and every other cell is left as it is.
+
+One net carries the complement of the released decision, ``_05255_`` from
+the ``OR5x1`` ``_28270_``, with six loads. The only other net with the
+decision's function, ``_05256_``, is its inverter's output, so it follows
+the join. The rounding mode reaches no register but through these two and
+the overflow-to-infinity term ``_27514_`` (``AO331x1`` ``_48396_``, into
+``stage2_infinity``), which the script also checks.
+
+The decision's own worst setup slack in release 1.5, at SS on the flow's
+extraction of run 33's build, is +81.6 ps, from ``stage1_rm[2]`` to
+``stage2_exponent[8]``. The +32.2 ps of the final rounding stage is another
+path, into ``stage1_room``. By start point, the decision's paths keep:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - stage-1 register
+     - worst setup slack at SS (ps)
+   * - ``rm[2]``, ``rm[1]``, ``rm[0]``
+     - +81.6, +84.4, +125.4
+   * - ``round_digit[1]``, ``[2]``, ``[0]``, ``[3]``
+     - +93.4, +95.5, +96.0, +101.9
+   * - ``sticky``, ``sign``
+     - +98.5, +127.7
+   * - ``kept[1]``, ``[0]``, ``[3]``, ``[2]``
+     - +120.3, +128.8, +148.4, +150.9
+
+Of the decision's six loads only one, ``remap2443/B``, is on these worst
+paths; the others keep at least +174.5 ps. The join therefore has two
+parts: a NAND2 pair, the faster form, drives the slow load, and an AO22
+drives the other five.
+
+The new logic takes 23 spares, 12 in the pack unit's cluster (``pack``, 8
+to 13 um from the decision's driver and the mode registers) and 11 in
+``b3c03``, 8 to 13 um from the round-digit and sticky registers (the
+overflow term's NAND2, 17 um from ``stage2_infinity``, is the farthest):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - kind (cluster holds)
+     - ``pack``
+     - ``b3c03``
+     - use
+   * - ``NAND2x1`` (3)
+     - 3
+     - 3
+     - the join of the slow load; sticky or digit bit 0, digit bits 2 or
+       3, not mode 7
+   * - ``AO22x1`` (2)
+     - 2
+     -
+     - the join of the other loads; overflow to infinity
+   * - ``AOI22x1`` (1)
+     - 1
+     - 1
+     - last digit bits 2 and 0 differ; the new decision's complement
+   * - ``OAI21x1`` (2)
+     - 2
+     - 2
+     - last digit bit 3 or 1; mode 7 with another last digit; digit bit 1
+       or bit 0 with sticky; half down
+   * - ``AOI21x1`` (2)
+     -
+     - 1
+     - inexact unless mode 7 with another last digit
+   * - ``NOR2x1`` (3)
+     - 1
+     - 1
+     - modes 5 to 7; none of sticky and digit bits 0, 2 and 3
+   * - ``INVx1`` (4)
+     - 3
+     - 3
+     - not modes 5 to 7, mode bit 1 in both polarities; last digit bit 2,
+       and two complements
+
+Existing nets reused, each found by its function: mode bit 0 (``_05252_``),
+modes 1 and 0 both low (``_05240_``), last digit bit 0 (``net1637``), and
+the complements of mode bits 1 and 2 and of sticky from their scan-path hold
+buffers (``net3519``, ``net3798``, ``net3256``). These buffers feed only a
+scan input, so the new loads stay off the decision's own inputs.
+
+The mode registers drive QN only (design review, Release 1.6, R4). Each
+``acc_rm`` QN already has an inverter (``_47603_``, ``_47605_``,
+``_47607_``), whose output is the true bit and now drives ``stage_rm``'s D.
+The released mapping's gates ``_47604_``, ``_47606_`` and ``_47608_`` are
+left without a load; the equivalence run compares outputs and registers,
+so it does not see them, and sign-off's mutants are drawn from the RTL.
+
+The detour was budgeted against the +81.6 ps: the decision runs about 12 um
+to the pack cluster and back, the NAND2 pair adds about 52 ps, and the new
+loads on the round-digit registers, which run 10 to 13 um to ``b3c03``,
+cost 15 to 25 ps on their paths. Three different attempts are recorded in
+``runs/r34-rounding-eco.rst``; the kept one leaves +16.5 ps on the flow's
+extraction and +27.1 ps on sign-off's, with hold at FF on ``acc_rm`` to
+``stage_rm`` at +39 ps.
+
+Supply straps
+~~~~~~~~~~~~~
+
+Release 1.5's drop analysis put 1.40 mA into the north end of the ``VDD``
+M9 strap at x = 128.52 um, over the east SRAM, and 1.26 mA into the one at
+x = 102.60 um, over the west SRAM, where the parent's feed was derived for
+1.1 mA. The analysis joins each SRAM's supply pins in one node, so an SRAM
+draws from the stiffest part of the grid: ``VDD``'s top M6 and M8 rows lie
+almost under the north feed points, while ``VSS``'s top M8 row is 3.5 um
+further in, which balances ``VSS`` north to south. ``flow/strap_respin.tcl``
+removes the ``VDD`` vias from M5 to M6 over each SRAM within 8.64 um of the
+north edge (34 vias, rows at y = 86.26 and 90.58 um), so that the top pins
+are fed along the M5 straps from the row below. It runs in the ECO stage
+before detailed routing; it changes metal only, and the feed points, the
+M9 straps and every cell stay. Over the east SRAM alone the change only
+moves the excess to the end at x = 102.60 um.

@@ -178,6 +178,12 @@ parent's feed was derived for (design review W4); every other end carries
 less than 1.03 mA. Drop and currents are estimates on the typical-only
 SRAM view.
 
+Correction, from the same analysis read again for release 1.6 (run 34):
+the table above covers only x > 110 um, and the north end of ``VDD`` at x
+= 102.60 um, over ``u_ram0``, also carries 1.262 mA (south end 0.628 mA).
+The sentence "every other end carries less than 1.03 mA" is wrong for that
+end.
+
 Sign-off's mutant draw changed the new seed logic four times
 (``write_pending`` and ``write_capture`` stuck at 0, ``ram_enable``
 inverted in ``u_ram0``, ``read_valid`` stuck at 0); each was caught, and

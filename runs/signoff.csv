@@ -74,6 +74,25 @@ ddsu_lowpower,setup_slack_ns,0.032933
 ddsu_lowpower,synth_cells,25001
 ddsu_lowpower,timed_endpoints,18122
 ddsu_lowpower,wire_length_um,201603
+ddsu_rounding,bench_divide_interval_cycles,18.45
+ddsu_rounding,bench_divide_latency_cycles,39
+ddsu_rounding,bench_single_issue_interval_cycles,34
+ddsu_rounding,bench_sqrt_latency_cycles,54
+ddsu_rounding,bench_workload_end_ns,57026.8
+ddsu_rounding,bench_workload_start_ns,54423.7
+ddsu_rounding,cell_area_um2,4274.71
+ddsu_rounding,core_area_um2,12308.4
+ddsu_rounding,die_area_um2,12802.4
+ddsu_rounding,excepted_endpoints,864
+ddsu_rounding,exceptions,38
+ddsu_rounding,hold_slack_ns,0.01563
+ddsu_rounding,max_delays_ns,1.111
+ddsu_rounding,period_ns,1.111
+ddsu_rounding,power_mw,12.66
+ddsu_rounding,setup_slack_ns,0.027084
+ddsu_rounding,synth_cells,25658
+ddsu_rounding,timed_endpoints,18364
+ddsu_rounding,wire_length_um,176251
 ddsu_single_issue,bench_divide_interval_cycles,18.45
 ddsu_single_issue,bench_divide_latency_cycles,39
 ddsu_single_issue,bench_single_issue_interval_cycles,34

@@ -351,3 +351,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802; 11,467
      - r33-release.rst
+   * - 34
+     - 4f06351
+     - release 1.6's ECO on release 1.5's routed database, five attempts: the decision path -6.8, -14.0, +13.3, +8.9 and +16.5 ps routed on the flow's extraction; the fifth kept, with the VDD via change over the SRAMs; equivalence PASS, and FAIL with one ECO gate swapped
+     - +16.5
+     - 0
+     - +16.4
+     - 53 nets routed again
+     - 0, 0
+     - 12,802
+     - r34-rounding-eco.rst
+   * - 35
+     - 4f06351
+     - release 1.6: make signoff-rounding with --record: PASS (29 checks) and every own check; 12.660 mW, drop 0.44%, every strap end at most 1.03 mA; a first run failed on record alone
+     - +27.1
+     - 0
+     - +15.6
+     - as run 34
+     - 0, 0
+     - 12,802
+     - r35-rounding.rst

@@ -257,6 +257,9 @@ The result is inexact when ``r`` is not zero or the sticky bit is set.
      - ties away from zero
      - ``r >= 5``
 
+Releases 1.0 to 1.5 map modes 5 to 7 to 0 in the unpack unit. Release 1.6
+gives them their own increment (Rounding modes 5 to 7).
+
 An increment that carries out of 16 nines leaves 1000000000000000 and
 raises the exponent by one. A subnormal result has fewer than 16 digits,
 so its carry only adds a digit and the exponent stays -398.

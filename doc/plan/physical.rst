@@ -610,6 +610,28 @@ check, and every other path between the clocks stays timed.
        direct outputs also close ``iss_ready``, ``res_valid`` and
        ``ring_out_valid``
 
+The port inputs' worst path runs from ``iss_valid`` through its input
+buffer to the accept gate (``iss_valid`` and ready), whose buffer tree
+drives the load enables of the issue unit's 140 operand, tag and mode
+registers. In release 1.5 it keeps +73.2 ps at SS against release 1.4's
++213.0 ps on sign-off's extraction (run 33). The pin and the operand
+registers stand where they stood (the registers' centroids within 4 um of
+release 1.4's, near the west edge). The difference is the buffer
+tree: in release 1.4 one level of buffers, fanout 46 to 48, reached every
+enable, and in release 1.5 the enables of ``acc_op_b`` are three buffers
+deep behind nets of 74 and 96 um with slews of 118 and 98 ps, 156 ps more
+from the accept gate to the enable's AO32. Those two nets are long because
+they also carry four far loads: the handshake registers ``acc_valid``,
+``acc_slot`` and ``slot_taken[1:0]``, which stand near x = 72 um in release
+1.5 against x = 25 to 28 um in release 1.4, beside their partners in the
+iteration, unpack, seed and ring units, which the east SRAM arrangement
+draws east. The path meets its budget, so release 1.5 and the metal-only
+release 1.6 keep this placement. A later placed build should keep the four
+handshake registers beside the operand registers, or give their loads a
+buffer of their own off the accept gate, which returns the operand enables
+to one buffer level. This was traced on run 33's routed databases of both
+releases; no trial placement was made.
+
 Placement results
 ~~~~~~~~~~~~~~~~~
 
