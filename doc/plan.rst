@@ -1386,10 +1386,12 @@ the join. The rounding mode reaches no register but through these two and
 the overflow-to-infinity term ``_27514_`` (``AO331x1`` ``_48396_``, into
 ``stage2_infinity``), which the script also checks.
 
-The decision's own worst setup slack in release 1.5, at SS on the flow's
-extraction of run 33's build, is +81.6 ps, from ``stage1_rm[2]`` to
-``stage2_exponent[8]``. The +32.2 ps of the final rounding stage is another
-path, into ``stage1_room``. By start point, the decision's paths keep:
+The decision's own worst setup slack in release 1.5, at SS on run 33's
+build, is +81.6 ps on the flow's extraction and +87.7 ps on sign-off's,
+from ``stage1_rm[2]`` to ``stage2_exponent[8]``. The +32.2 ps of the final
+rounding stage (sign-off's parasitics) is another path, into
+``stage1_room``. By start point, the decision's paths keep, on the flow's
+extraction:
 
 .. list-table::
    :header-rows: 1

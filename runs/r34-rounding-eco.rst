@@ -148,6 +148,12 @@ and the released mapping's ``_47604_`` (AND2), ``_47606_`` (AND2) and
 ``_47608_`` (AND3) are left without a load. 53 nets were routed again
 (sign-off's ``nets_rerouted``).
 
+The script was seen to stop on other databases: on release 1.0's routed
+database it found that release's decision and overflow term and stopped
+because no net there carries a buffered complement of mode bit 1; on its
+own output it stopped because ``stage2_infinity`` no longer takes the
+released overflow term.
+
 The project's equivalence run (``make rounding-equiv``) proved the ECO's
 routed netlist equal to the patched RTL with ``scan_en`` at 0 (EQUIVALENT,
 14 s), and failed with ``spare_pack_nand2_0`` swapped for a NOR2

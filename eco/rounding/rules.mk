@@ -11,7 +11,8 @@ ROUNDING_SIGNOFF_ARGS ?=
 
 # the patched copy: release 1.5's synthesis copy with the rounding patch on top
 RD_TREE_KEY := $(call key,$(RD_NAME),$(RTL) eco/single_issue/rtl.patch grade/lowpower/rtl.patch grade/widemem/rtl.patch \
-	grade/widemem/flow.sdc grade/widemem/sram.sdc grade/compact/flow.sdc grade/compact/crossings.sdc $(RD_SOURCE)/rtl.patch)
+	constraints/flow.sdc constraints/crossings.sdc grade/compact/flow.sdc grade/compact/crossings.sdc \
+	grade/compact/single_issue.sdc grade/widemem/flow.sdc grade/widemem/sram.sdc $(RD_SOURCE)/rtl.patch)
 RD_TREE_STAMP := $(RD_BUILD)/stamps/tree-$(RD_TREE_KEY)
 
 ifeq ($(GRADE),)
