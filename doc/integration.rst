@@ -620,8 +620,8 @@ view):
 Every strap end of either net now carries at most 1.03 mA (``VSS``, as in
 release 1.5), within the 1.1 mA for which the parent's feed was derived.
 The clock insertion, skew and SRAM clock pins, the hold slack and the scan
-chains are release 1.5's. The idle power was not measured again; the ECO
-adds 23 gates on a path that does not switch while the unit is idle.
+chains are release 1.5's, and the estimate with the unit idle is 9.2 mW
+as for release 1.5 (9.232 against 9.231 mW, run 35's build).
 
 Footprint and keep-outs
 -----------------------

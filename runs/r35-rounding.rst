@@ -151,5 +151,12 @@ carries at most 1.028 mA (``VSS``, unchanged). ``VDD``'s worst drop rises
 from 2.41 to 2.56 mV (0.41%), within the block's 1% share. Drop and
 currents are estimates on the typical-only SRAM view.
 
+After the run, ``make idle-power GRADE=widemem`` on this build (the ECO's
+routed netlist and DEF, sign-off's SS parasitics, release 1.6's
+``func.sdc`` and limits) gave an estimated 9.232 mW at SS over the same 32
+idle cycles as release 1.5's 9.231 mW (57,071.2 to 57,106.8 ns), of which
+6.000 mW is the limits' allowance for the two SRAMs and 0.883 mW the clock
+group.
+
 Excerpts: ``runs/r35-signoff.txt``. Layout of the change:
 ``runs/layout-rounding.png``.
