@@ -157,10 +157,10 @@ include grade/rules.mk
 include flow/handoff.mk
 
 # every configuration, one whole sign-off run at a time, release 1.6 last on
-# release 1.5's routed database. Releases 1.0 to 1.5 must also rebuild their
-# hand-off sets exactly as runs 15, 20, 25, 28 and 33 released them; each GDS
-# carries the date of its merge, so its routed DEF is compared instead. Any
-# failure fails the target.
+# release 1.5's routed database. Releases 1.0 to 1.6 must also rebuild their
+# hand-off sets exactly as runs 15, 20, 25, 28, 33 and 36 released them; each
+# GDS carries the date of its merge, so its routed DEF is compared instead.
+# Any failure fails the target.
 RELEASE_1_0_DEF_SHA256 := 16b2c1d1e777cedc16df0837662ca141961a77b3b035cca0aba690ffca61a26a
 RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
 # recorded by a rebuild of release 1.2's commit, whose GDS equals run 20's with
@@ -173,6 +173,8 @@ RELEASE_1_3_DEF_SHA256 := 20e7cc9136cb7d247fb2199704c0ef11aadd3fca65cde31534ac85
 RELEASE_1_4_DEF_SHA256 := 40d7e7f9a0480e4efebd033f30807c5e99b2a828acc03d03ec86691a37044345
 # recorded by run 33, the release run of release 1.5 (runs/r33-release.rst)
 RELEASE_1_5_DEF_SHA256 := 0aa84fe39f28ce71a82f1c683e30616e137fbd37eadb636ec01ee6cfe1482705
+# recorded by run 36, the release run of release 1.6 (runs/r36-release.rst)
+RELEASE_1_6_DEF_SHA256 := 927ba4ad903b63f762559b7608abb1e937fdb1dc91f2c9da5f5cf8395770fafc
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -193,6 +195,6 @@ signoff:
 	$(call release_signoff,1.3,signoff-compact,handoff-1.3,build/grade-compact/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_3_DEF_SHA256),25)
 	$(call release_signoff,1.4,signoff-lowpower,handoff-1.4,build/grade-lowpower/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_4_DEF_SHA256),28)
 	$(call release_signoff,1.5,signoff-widemem,handoff-1.5,build/grade-widemem/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_5_DEF_SHA256),33)
-	$(TOP_MAKE) signoff-rounding || echo "release 1.6" >> $(SIGNOFF_FAILURES)
+	$(call release_signoff,1.6,signoff-rounding,handoff-1.6,build/grade-widemem/results/asap7/ddsu/rounding/6_final.def,$(RELEASE_1_6_DEF_SHA256),36)
 	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 

@@ -371,3 +371,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r35-rounding.rst
+   * - 36
+     - d9a94dd
+     - release 1.6: make signoff with --release for all seven configurations on a clean clone, 110 minutes; every one PASS, the 1.0 to 1.5 sets equal to their manifests, release 1.6's routed DEF equal to run 35's; make handoff-1.6
+     - +31.6, +31.6, +30.5, +48.1, +32.9, +30.0, +27.1
+     - 0
+     - +17.1, +17.3, +16.9, +13.0, +12.5, +15.6, +15.6
+     - as runs 11, 17, 24, 27, 32 and 34
+     - 0, 0
+     - 12,802; 11,467
+     - r36-release.rst
