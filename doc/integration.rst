@@ -589,8 +589,8 @@ and ``shift.sdc`` counts the core clock's port delays from
 whose arrivals are equal at SS and differ by 0.03 ps at FF.
 
 For the parent release 1.6 differs from release 1.5 in these figures only
-(run 35; power, drop and currents are estimates on the SRAMs' typical-only
-view):
+(run 35, repeated by the release run 36; power, drop and currents are
+estimates on the SRAMs' typical-only view):
 
 .. list-table::
    :header-rows: 1
