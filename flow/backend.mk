@@ -91,10 +91,11 @@ $(ECO_STAMP): | $(FINAL_STAMP)
 	touch $@
 
 # a script in static timing on the routed design, with the flow's libraries and LEFs
-# and the constraints $(1)
-sta_run = $(ORFS) FLOW_VARIANT=eco OPENROAD_EXE=$(STA_EXE) run \
+# and the constraints $(1); an ECO of a release names its flow variant and results
+# $(call sta_run,SDC[,FLOW_VARIANT,RESULTS])
+sta_run = $(ORFS) FLOW_VARIANT=$(or $(2),eco) OPENROAD_EXE=$(STA_EXE) run \
 	'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-	DESIGN=$(ECO_RESULTS)/6_final.def SDC=$(CURDIR)/$(1)
+	DESIGN=$(or $(3),$(ECO_RESULTS))/6_final.def SDC=$(CURDIR)/$(1)
 STA_RUN = $(call sta_run,$(FUNC_SDC))
 
 # hand-off views, one timing corner a session
@@ -122,8 +123,9 @@ view_sdc = cp $(1) $(2)
 else ifeq ($(HANDOFF_SDC_DIR),)
 view_sdc = { echo "\# written by make from $(1) and $(CROSSINGS_SDC_FILE)"; sed '/^source .*crossings\.sdc/d' $(1); cat $(CROSSINGS_SDC_FILE); } > $(2)
 else
-view_sdc = $(call sta_run,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/reference_pins.tcl RUN_LOG_NAME_STEM=reference_pins_$(basename $(notdir $(1))) \
-		SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(2).pins \
+# $(call view_sdc,SDC,OUTPUT[,FLOW_VARIANT,RESULTS])
+view_sdc = $(call sta_run,$(1),$(3),$(4)) RUN_SCRIPT=$(CURDIR)/scripts/reference_pins.tcl RUN_LOG_NAME_STEM=reference_pins_$(basename $(notdir $(1))) \
+		SPEF=$(or $(4),$(ECO_RESULTS))/6_final.spef REPORT=$(2).pins \
 	&& python3 scripts/handoff_sdc.py $(1) --pins $(2).pins --margin-ps $(HANDOFF_SDC_MARGIN_PS) $(HANDOFF_SDC_ARGS) -o $(2)
 view_sdc_check = for mode in $(notdir $(FUNC_SDC) $(SHIFT_SDC)); do \
 		cmp $(VIEWS_DIR)/$$mode $(HANDOFF_SDC_DIR)/$$mode || { echo "$(HANDOFF_SDC_DIR)/$$mode differs from the routed tree's; see make update-handoff-sdc"; exit 1; }; \

@@ -100,13 +100,6 @@ $(RD_SYNTH_STAMP):
 RD_VIEWS_KEY := $(call key,$(RD_ECO_KEY) $(VIEW_CORNERS),flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_INPUTS) \
 	$(RD_HANDOFF_SDC_DIR)/func.sdc $(RD_HANDOFF_SDC_DIR)/shift.sdc)
 RD_VIEWS_STAMP := $(RD_STAMPS)/views-$(RD_VIEWS_KEY)
-# $(call rd_sta_run,SDC[,RESULTS])
-rd_sta_run = $(ORFS) FLOW_VARIANT=$(RD_NAME) OPENROAD_EXE=$(STA_EXE) run \
-	'LIBS_SS=$$(SLOW_LIB_FILES)' 'LIBS_FF=$$(FAST_LIB_FILES)' 'LEFS=$$(TECH_LEF) $$(SC_LEF) $$(ADDITIONAL_LEFS)' \
-	DESIGN=$(or $(2),$(RD_RESULTS))/6_final.def SDC=$(CURDIR)/$(1)
-rd_view_sdc = $(call rd_sta_run,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/reference_pins.tcl RUN_LOG_NAME_STEM=reference_pins_$(basename $(notdir $(1))) \
-		SPEF=$(RD_RESULTS)/6_final.spef REPORT=$(2).pins \
-	&& python3 scripts/handoff_sdc.py $(1) --pins $(2).pins --margin-ps $(HANDOFF_SDC_MARGIN_PS) $(HANDOFF_SDC_ARGS) -o $(2)
 
 .PHONY: rounding-views-stage rounding-update-handoff-sdc-stage
 rounding-views-stage: $(RD_VIEWS_STAMP)
@@ -115,16 +108,16 @@ rounding-views-stage: $(RD_VIEWS_STAMP)
 # them, to be reviewed and committed
 rounding-update-handoff-sdc-stage: | $(RD_ECO_STAMP)
 	mkdir -p $(RD_VIEWS_DIR) $(RD_HANDOFF_SDC_DIR)
-	$(call rd_view_sdc,$(FUNC_SDC),$(RD_HANDOFF_SDC_DIR)/func.sdc)
-	$(call rd_view_sdc,$(SHIFT_SDC),$(RD_HANDOFF_SDC_DIR)/shift.sdc)
+	$(call view_sdc,$(FUNC_SDC),$(RD_HANDOFF_SDC_DIR)/func.sdc,$(RD_NAME),$(RD_RESULTS))
+	$(call view_sdc,$(SHIFT_SDC),$(RD_HANDOFF_SDC_DIR)/shift.sdc,$(RD_NAME),$(RD_RESULTS))
 	rm -f $(RD_HANDOFF_SDC_DIR)/*.pins
 
 $(RD_VIEWS_STAMP): | $(RD_ECO_STAMP)
 	rm -f $(RD_STAMPS)/views-*
 	rm -rf $(RD_VIEWS_DIR)
 	mkdir -p $(RD_VIEWS_DIR)/model
-	$(call rd_view_sdc,$(FUNC_SDC),$(RD_VIEWS_DIR)/func.sdc)
-	$(call rd_view_sdc,$(SHIFT_SDC),$(RD_VIEWS_DIR)/shift.sdc)
+	$(call view_sdc,$(FUNC_SDC),$(RD_VIEWS_DIR)/func.sdc,$(RD_NAME),$(RD_RESULTS))
+	$(call view_sdc,$(SHIFT_SDC),$(RD_VIEWS_DIR)/shift.sdc,$(RD_NAME),$(RD_RESULTS))
 	for mode in func shift; do \
 		cmp $(RD_VIEWS_DIR)/$$mode.sdc $(RD_HANDOFF_SDC_DIR)/$$mode.sdc || { echo "$(RD_HANDOFF_SDC_DIR)/$$mode.sdc differs from the ECO's routed tree's; see make rounding-update-handoff-sdc"; exit 1; }; \
 	done
@@ -138,9 +131,9 @@ $(RD_VIEWS_STAMP): | $(RD_ECO_STAMP)
 rounding-paths-stage: | $(RD_ECO_STAMP)
 	mkdir -p $(RD_REPORTS)
 	for corner in SS FF; do \
-		$(call rd_sta_run,$(RD_HANDOFF_SDC_DIR)/func.sdc) RUN_SCRIPT=$(CURDIR)/$(RD_SOURCE)/paths.tcl RUN_LOG_NAME_STEM=paths_$$corner \
+		$(call sta_run,$(RD_HANDOFF_SDC_DIR)/func.sdc,$(RD_NAME),$(RD_RESULTS)) RUN_SCRIPT=$(CURDIR)/$(RD_SOURCE)/paths.tcl RUN_LOG_NAME_STEM=paths_$$corner \
 			TIMING_CORNER=$$corner SPEF=$(RD_RESULTS)/6_final.spef REPORT=$(RD_REPORTS)/paths_$$corner.txt || exit 1; \
-		$(call rd_sta_run,$(HANDOFF_SDC_DIR)/func.sdc,$(ECO_RESULTS)) RUN_SCRIPT=$(CURDIR)/$(RD_SOURCE)/paths.tcl RUN_LOG_NAME_STEM=paths_released_$$corner \
+		$(call sta_run,$(HANDOFF_SDC_DIR)/func.sdc,$(RD_NAME),$(ECO_RESULTS)) RUN_SCRIPT=$(CURDIR)/$(RD_SOURCE)/paths.tcl RUN_LOG_NAME_STEM=paths_released_$$corner \
 			TIMING_CORNER=$$corner SPEF=$(ECO_RESULTS)/6_final.spef REPORT=$(RD_REPORTS)/paths_released_$$corner.txt || exit 1; \
 	done
 	cat $(RD_REPORTS)/paths_released_SS.txt $(RD_REPORTS)/paths_SS.txt $(RD_REPORTS)/paths_released_FF.txt $(RD_REPORTS)/paths_FF.txt
@@ -162,7 +155,7 @@ RD_SIGNOFF_PARASITICS := build/signoff/$(RD_SIGNOFF_NAME)/parasitics
 
 rounding-check-clock-report: | $(RD_ECO_STAMP)
 	mkdir -p $(RD_REPORTS)
-	$(call rd_sta_run,$(RD_HANDOFF_SDC_DIR)/func.sdc) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
+	$(call sta_run,$(RD_HANDOFF_SDC_DIR)/func.sdc,$(RD_NAME),$(RD_RESULTS)) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 		SPEF_SS=$(CURDIR)/$(RD_SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(CURDIR)/$(RD_SIGNOFF_PARASITICS)/FF.spef
 
 rounding-check-slvt-share: | $(RD_ECO_STAMP)
