@@ -22,10 +22,10 @@ MAX_COEFFICIENT = 10 ** 16 - 1
 LARGE_DECLETS = (0x06E, 0x06F, 0x07E, 0x07F, 0x0EE, 0x0EF, 0x0FE, 0x0FF)
 
 
-def line(word_a, word_b, is_sqrt, rm):
+def line(word_a, word_b, is_sqrt, rm, modes=ddsu_model.RELEASED_MODES):
     if is_sqrt:
         word_b = 0
-    result, flags = ddsu_model.compute(word_a, word_b, is_sqrt, rm)
+    result, flags = ddsu_model.compute(word_a, word_b, is_sqrt, rm, modes)
     return '%016x%016x%x%x%016x%02x' % (word_a, word_b, is_sqrt, rm, result, flags)
 
 
