@@ -21,6 +21,10 @@ DIGITS_PER_PASS = 6
 LATENCY_BOUND = 56
 INTERVAL_BOUND = 28
 
+# releases 1.0 to 1.6 move older only when an operation enters beside an empty
+# slot, and their frozen ddsu_iter is still replayed, so that rule stays as "entry"
+AGES = ("accepted", "entry")
+
 
 def ceil_div(a, b):
     return -(-a // b)
@@ -52,9 +56,13 @@ class Timing:
 
 
 class Schedule:
-    def __init__(self, k, requests, rnd_ready=None):
+    def __init__(self, k, requests, rnd_ready=None, age="accepted"):
         """requests: list of (sqrt, earliest offer cycle), offered in order;
-        rnd_ready: cycle -> bool, the pack unit's ready in that cycle."""
+        rnd_ready: cycle -> bool, the pack unit's ready in that cycle;
+        age: the rule that moves older, one of AGES."""
+        if age not in AGES:
+            raise ValueError("unknown age rule %r" % age)
+        self.age = age
         self.t = Timing(k)
         self.requests = requests
         self.rnd_ready = rnd_ready if rnd_ready is not None else (lambda cycle: True)
@@ -164,9 +172,15 @@ class Schedule:
             self.slot_taken[s] = (self.slot_taken[s] and not self.slot_release[s]) or (
                 accept is not None and accept[1] == s)
         old_active = list(self.active)
+        older = self.older
+        entered = False
         for _, _, slot, index in unp:
-            if not old_active[1 - slot]:
-                self.older = slot
+            if not old_active[1 - slot] or (self.age == "accepted" and release[1 - slot]):
+                older = slot
+                entered = True
+        if self.age == "accepted" and not entered and release[self.older]:
+            older = 1 - self.older
+        self.older = older
         for s in (0, 1):
             if any(u[2] == s for u in unp):
                 self.active[s] = 1
@@ -214,17 +228,17 @@ class Schedule:
         return new_pending
 
 
-def lone(k, sqrt):
-    s = Schedule(k, [(sqrt, 0)]).run()
+def lone(k, sqrt, age="accepted"):
+    s = Schedule(k, [(sqrt, 0)], age=age).run()
     return s.result[0] - s.accepted[0]
 
 
-def interval(k, count=128, sqrt_pattern=None):
+def interval(k, count=128, sqrt_pattern=None, age="accepted"):
     requests = []
     for i in range(count):
         sqrt = sqrt_pattern(i) if sqrt_pattern else False
         requests.append((sqrt, 0))
-    s = Schedule(k, requests).run()
+    s = Schedule(k, requests, age=age).run()
     results = sorted(s.result)
     # skip the first results while the two slots fall into step
     settled = results[8:]
@@ -244,11 +258,11 @@ def read_flags(path):
     return flags
 
 
-def replay(path, ks):
+def replay(path, ks, age="accepted"):
     """Mean interval as the unit testbench measures it: first to last result."""
     flags = read_flags(path)
     for k in ks:
-        s = Schedule(k, [(sqrt, 0) for sqrt in flags]).run(limit=10 ** 6)
+        s = Schedule(k, [(sqrt, 0) for sqrt in flags], age=age).run(limit=10 ** 6)
         results = sorted(s.result)
         mean = (results[-1] - results[0]) / (len(results) - 1)
         divides = [r - a for r, a, f in zip(s.result, s.accepted, flags) if not f]
@@ -264,18 +278,19 @@ def main():
     parser.add_argument("-k", type=int, nargs="*", default=[2, 3, 4, 5, 6])
     parser.add_argument("--count", type=int, default=128)
     parser.add_argument("--vectors", help="replay the traffic of a unit test vector file, back to back")
+    parser.add_argument("--age", choices=AGES, default="accepted", help="the rule that moves older")
     args = parser.parse_args()
     if args.vectors:
-        return replay(args.vectors, args.k)
+        return replay(args.vectors, args.k, args.age)
     ok = True
     print("%2s %13s %13s %15s %15s %15s" % ("k", "lone divide", "lone sqrt", "divide interval",
                                               "mixed interval", "sqrt interval"))
     for k in args.k:
-        divide = lone(k, False)
-        root = lone(k, True)
-        mean, _ = interval(k, args.count)
-        mixed, _ = interval(k, args.count, lambda i: i % 2 == 1)
-        roots, _ = interval(k, args.count, lambda i: True)
+        divide = lone(k, False, args.age)
+        root = lone(k, True, args.age)
+        mean, _ = interval(k, args.count, age=args.age)
+        mixed, _ = interval(k, args.count, lambda i: i % 2 == 1, args.age)
+        roots, _ = interval(k, args.count, lambda i: True, args.age)
         met = divide <= LATENCY_BOUND and mean <= INTERVAL_BOUND
         print("%2d %13d %13d %15.2f %15.2f %15.2f  %s" % (k, divide, root, mean, mixed, roots,
                                                          "meets 56 and 28" if met else "misses"))

@@ -5,12 +5,13 @@ An operation holds one of the two slots from its acceptance until its
 multiply-back has issued its last pass. Both multipliers take their
 selects from one select stage, which loads the same values into each
 multiplier's copy of the select registers, so they work as one resource
-that serves one multiply of one slot at a time. When both slots wait for it, the slot
-accepted first goes first. Compare, correction and pack follow in their
-own pipeline after the slot is released. ``model/schedule.py`` is a
-cycle model of this control path, register by register, and the RTL
-matches its cycle counts exactly. Cycle ``n`` below is the cycle that
-starts at rising edge ``n``, and an operation is accepted at edge 0.
+that serves one multiply of one slot at a time. From release 1.7, when
+both slots wait for it, the slot accepted first goes first. Compare,
+correction and pack follow in their own pipeline after the slot is
+released. ``model/schedule.py`` is a cycle model of this control path,
+register by register, and the RTL matches its cycle counts exactly. Cycle
+``n`` below is the cycle that starts at rising edge ``n``, and an
+operation is accepted at edge 0.
 
 Pipeline
 ~~~~~~~~
@@ -145,18 +146,20 @@ With operations offered back to back, both slots iterate at once and
 their multiplies interleave on the multipliers. At ``k = 6`` the slot is
 held 34 cycles from acceptance to the next acceptance, so two slots could
 give one result every 17 cycles, and the 13 passes a divide take the rest
-through contention. The model gives the following, averaged over 120 results
-after the first 8. The mixed column alternates divides and square roots.
+through contention. The model offers 128 operations back to back from
+edge 0, the mixed stream starting with a divide, and gives
+(t127 - t8) / 119 over the results in time order. The mixed column
+alternates divides and square roots.
 
 .. code-block:: text
 
    $ python3 model/schedule.py
     k   lone divide     lone sqrt divide interval  mixed interval   sqrt interval
-    2            59            83           36.03           42.20           50.97  misses
+    2            59            83           35.97           42.20           50.84  misses
     3            49            69           26.97           31.69           37.88  meets 56 and 28
     4            43            60           21.43           25.67           29.86  meets 56 and 28
-    5            40            56           19.48           23.33           27.41  meets 56 and 28
-    6            39            54           18.48           22.65           25.92  meets 56 and 28
+    5            40            56           19.48           23.43           27.41  meets 56 and 28
+    6            39            54           18.48           22.67           25.92  meets 56 and 28
 
 At ``k = 6`` back-to-back divides come out every 18.48 cycles against the
 bound of 28, and in the model's run of 128 divides none takes more than
@@ -174,7 +177,9 @@ Model and RTL
 of a unit test vector file back to back, as the unit testbench
 (``tests/units/iter_tb.sv``) offers them, and prints the mean interval from
 the first to the last result and the latency of the last divide and square
-root. The simulator gave the same figures for every ``k``:
+root. The unit testbench gave the same figures for every ``k`` on
+release 1.7's ``ddsu_iter``, the copy that ``make unit-iter-ordering``
+patches:
 
 .. list-table::
    :header-rows: 1
@@ -190,16 +195,29 @@ root. The simulator gave the same figures for every ``k``:
    * - 3,000 mixed operations (``tests/units/iter_vectors.hex``), mean
        interval
      - 2, 3, 4, 5, 6
-     - 42.27, 31.69, 25.55, 23.30, 22.40
-     - 42.27, 31.69, 25.55, 23.30, 22.40
+     - 42.30, 31.69, 25.55, 23.38, 22.43
+     - 42.30, 31.69, 25.55, 23.38, 22.43
    * - 400 divides back to back, mean interval
      - 4, 6
      - 21.47, 18.48
      - 21.47, 18.48
 
-Under back-pressure (``rnd_ready`` low 40% or 60% of cycles) the mean
-interval of the mixed traffic did not change, because the remainder
-stages and the slot release absorb the stalls.
+Under back-pressure (``rnd_ready`` low 40% or 60% of cycles, the
+testbench's default seed) the mean interval of the mixed traffic did not
+change at ``k`` = 3 to 6, because the remainder stages and the slot release
+absorb the stalls. At ``k = 2`` it rose to 42.31 with ``rnd_ready`` low 60%
+of cycles.
+
+The select stage grants the slot that ``older`` names when both are
+eligible. ``older`` is set to the slot that an operation is taken into
+when the other slot is empty or is released in the same cycle, and it
+passes to the other slot when its own slot is released, so it always names
+the operation accepted first. Releases 1.0 to 1.6 set ``older`` only when
+an operation is taken into a slot beside an empty one, so an operation
+taken into the slot that the older one left is granted ahead of the
+operation still held in the other slot. ``model/schedule.py --age entry``
+follows that rule, and with it the mixed operations give 42.27, 31.69,
+25.55, 23.30 and 22.40 in model and simulation alike.
 
 The model also takes ``rnd_ready`` as a function of the cycle. ``make
 unit-iter`` writes the testbench's ``rnd_ready`` of every cycle and the
@@ -207,6 +225,12 @@ acceptance and result cycles of every operation while it runs the 3,000
 mixed operations with ``rnd_ready`` low in 40% of cycles, and
 ``tests/units/iter_timing.py`` replays the model with the same
 ``rnd_ready``. It fails unless every operation is accepted and gives
-``res_valid`` in exactly the cycles of the model. A copy of ``ddsu_iter``
-whose arbitration always prefers slot 0 differs in 2,875 operations, and one
-that holds every multiply of slot 1 for ``back_allowed`` differs in 2,492.
+``res_valid`` in exactly the cycles of the model. ``make unit-iter`` runs
+the frozen ``ddsu_iter`` against the model's ``entry`` rule, and ``make
+unit-iter-ordering`` runs release 1.7's against the default rule. At
+``k = 6`` either copy run against the other rule differs in 2,872
+operations. At ``k`` = 3 and 4 both rules give the same cycles for these
+operations, so there the replay cannot tell them apart. A copy of the
+frozen ``ddsu_iter`` whose arbitration always prefers slot 0 differs in
+2,875 operations, and one that holds every multiply of slot 1 for
+``back_allowed`` differs in 2,492.

@@ -7,7 +7,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, '..', '..'))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
-from schedule import Schedule, read_flags  # noqa: E402
+from schedule import AGES, Schedule, read_flags  # noqa: E402
 
 LIMIT = 10
 
@@ -32,6 +32,7 @@ def main():
     parser.add_argument('--vectors', required=True, help='vector file that iter_tb.sv ran')
     parser.add_argument('--trace', required=True, help='timing trace written by iter_tb.sv')
     parser.add_argument('-k', type=int, default=6)
+    parser.add_argument('--age', choices=AGES, default='accepted', help='the cycle model\'s rule that moves older')
     arguments = parser.parse_args()
 
     flags = read_flags(arguments.vectors)
@@ -52,7 +53,7 @@ def main():
             return True
         return ready[cycle + offset]
 
-    model = Schedule(arguments.k, [(sqrt, 0) for sqrt in flags], rnd_ready).run(limit=10 ** 7)
+    model = Schedule(arguments.k, [(sqrt, 0) for sqrt in flags], rnd_ready, arguments.age).run(limit=10 ** 7)
     stalled = sum(1 for value in ready.values() if not value)
     wrong = 0
     for index, sqrt in enumerate(flags):
