@@ -20,23 +20,37 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 UNIT_DIR := $(CHECKS_DIR)/units
 UNIT_SIM = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS)
 
-.PHONY: unit-tests unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower unit-seed-widemem
-unit-tests: unit-iter unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower unit-seed-widemem
+.PHONY: unit-tests unit-iter unit-iter-ordering unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower unit-seed-widemem
+unit-tests: unit-iter unit-iter-ordering unit-mul unit-rem unit-edge unit-edge-single_issue unit-ring unit-reset unit-seed-lowpower unit-seed-widemem
 
 # the mixed vectors under back-pressure, timed against the cycle model, then the
 # directed vectors with q checked against the datapath model
-ITER_FILES = tests/units/iter_tb.sv rtl/ddsu_iter.v rtl/ddsu_mul.v rtl/ddsu_rem.v rtl/ddsu_clock_gate.v $(KIT_CELLS)
+# $(call iter_replay,FOLDER,RTL FOLDER,AGE RULE)
+iter_files = tests/units/iter_tb.sv $(2)/ddsu_iter.v $(2)/ddsu_mul.v $(2)/ddsu_rem.v $(2)/ddsu_clock_gate.v $(KIT_CELLS)
 
+define iter_replay
+	mkdir -p $(1)
+	$(UNIT_SIM) $(iter_files) --top iter_tb -G K=$(DIGITS_PER_PASS) +stall=40 +timing=$(1)/timing.txt \
+		> $(1)/sim.log 2>&1 || { tail -20 $(1)/sim.log; exit 1; }
+	tail -3 $(1)/sim.log
+	python3 tests/units/iter_timing.py -k $(DIGITS_PER_PASS) --age $(3) --vectors tests/units/iter_vectors.hex --trace $(1)/timing.txt
+	python3 tests/units/iter_directed.py -k $(DIGITS_PER_PASS) --out $(1)/directed.hex
+	$(UNIT_SIM) $(iter_files) --top iter_tb -G K=$(DIGITS_PER_PASS) +vectors=$(1)/directed.hex +quotients=1 \
+		> $(1)/directed.log 2>&1 || { tail -20 $(1)/directed.log; exit 1; }
+	tail -4 $(1)/directed.log
+endef
+
+# releases 1.0 to 1.6 under the cycle model's older rule of their own
 unit-iter:
-	mkdir -p $(UNIT_DIR)/iter
-	$(UNIT_SIM) $(ITER_FILES) --top iter_tb -G K=$(DIGITS_PER_PASS) +stall=40 +timing=$(UNIT_DIR)/iter/timing.txt \
-		> $(UNIT_DIR)/iter/sim.log 2>&1 || { tail -20 $(UNIT_DIR)/iter/sim.log; exit 1; }
-	tail -3 $(UNIT_DIR)/iter/sim.log
-	python3 tests/units/iter_timing.py -k $(DIGITS_PER_PASS) --vectors tests/units/iter_vectors.hex --trace $(UNIT_DIR)/iter/timing.txt
-	python3 tests/units/iter_directed.py -k $(DIGITS_PER_PASS) --out $(UNIT_DIR)/iter/directed.hex
-	$(UNIT_SIM) $(ITER_FILES) --top iter_tb -G K=$(DIGITS_PER_PASS) +vectors=$(UNIT_DIR)/iter/directed.hex +quotients=1 \
-		> $(UNIT_DIR)/iter/directed.log 2>&1 || { tail -20 $(UNIT_DIR)/iter/directed.log; exit 1; }
-	tail -4 $(UNIT_DIR)/iter/directed.log
+	$(call iter_replay,$(UNIT_DIR)/iter,rtl,entry)
+
+# release 1.7's iteration unit, patched on a copy of the frozen RTL
+unit-iter-ordering:
+	rm -rf $(UNIT_DIR)/iter-ordering/rtl
+	mkdir -p $(UNIT_DIR)/iter-ordering
+	cp -r rtl $(UNIT_DIR)/iter-ordering/rtl
+	cd $(UNIT_DIR)/iter-ordering && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/ordering/rtl.patch
+	$(call iter_replay,$(UNIT_DIR)/iter-ordering,$(UNIT_DIR)/iter-ordering/rtl,accepted)
 
 unit-mul:
 	mkdir -p $(UNIT_DIR)/mul
