@@ -812,7 +812,9 @@ cycle after the fourth ``ring_clk`` edge at which ``ring_rst_n`` is high,
 and the core can accept its first operation at the fifth ``clk`` edge at
 which ``rst_n`` is high, once the enable is set. A later core reset keeps
 the table and the enable. A later ring reset keeps the table but clears
-the enable, which must then be set again.
+the enable, which must then be set again. A table write under way when
+``ring_rst_n`` falls may be lost at the node and may be cut for the nodes
+downstream, so it must be sent again before the enable is set.
 
 Boot
 ----

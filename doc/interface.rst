@@ -209,9 +209,10 @@ Operations
 ----------
 
 An operation is accepted at a rising edge of ``clk`` at which ``iss_valid``
-and ``iss_ready`` are both high. The port follows the usual valid/ready
-rules: ``iss_ready`` never depends on ``iss_valid`` in the same cycle, and
-the operands are sampled only at the accepting edge.
+and ``iss_ready`` are both high. ``iss_ready`` never depends on
+``iss_valid`` in the same cycle, and the operands are sampled only at the
+accepting edge. ``iss_valid`` may fall, and the operation offered may
+change, in any cycle without a transfer.
 
 A result is transferred at a rising edge at which ``res_valid`` and
 ``res_ready`` are both high. Once ``res_valid`` is high it stays high, with
@@ -479,7 +480,8 @@ Multi-byte fields are sent most significant byte first.
    * - 1
      - table write
      - 11: header, address (2), word (8)
-     - writes the 64-bit word at the table address
+     - writes the 64-bit word at the table address. The read-back register
+       and its flag are unchanged, also when the write is ignored.
    * - 2
      - control write
      - 2: header, control

@@ -26,11 +26,13 @@ Division
 
 A divide is done by Python's ``decimal`` module, with
 ``Context(prec=16, Emax=384, Emin=-383, clamp=1)``, no traps, and the
-rounding of the table below. The module gives the preferred exponent,
-the clamp, subnormal rounding and every special case as the General
-Decimal Arithmetic specification defines them. Its signals are mapped to
-``res_flags`` as follows. Clamped, Rounded and Subnormal set no flag. The
-module raises Underflow only for a result that is both subnormal and
+rounding of the table below. ``compute``, ``divide`` and ``square_root``
+take a mode set, ``RELEASED_MODES`` (the default) for releases 1.0 to 1.5
+or ``ALL_MODES`` from release 1.6. The module gives the preferred
+exponent, the clamp, subnormal rounding and every special case as the
+General Decimal Arithmetic specification defines them. Its signals are
+mapped to ``res_flags`` as follows. Clamped, Rounded and Subnormal set no
+flag. The module raises Underflow only for a result that is both subnormal and
 inexact, and it detects a subnormal result before rounding, so a result
 that rounds up to 1E-383 still raises underflow.
 
@@ -38,17 +40,32 @@ that rounds up to 1E-383 still raises underflow.
    :header-rows: 1
 
    * - ``iss_rm``
-     - rounding
-   * - 0, 5, 6, 7
+     - ``RELEASED_MODES``
+     - ``ALL_MODES``
+   * - 0
+     - ``ROUND_HALF_EVEN``
      - ``ROUND_HALF_EVEN``
    * - 1
      - ``ROUND_DOWN``
+     - ``ROUND_DOWN``
    * - 2
+     - ``ROUND_CEILING``
      - ``ROUND_CEILING``
    * - 3
      - ``ROUND_FLOOR``
+     - ``ROUND_FLOOR``
    * - 4
      - ``ROUND_HALF_UP`` (ties away from zero)
+     - ``ROUND_HALF_UP`` (ties away from zero)
+   * - 5
+     - ``ROUND_HALF_EVEN``
+     - ``ROUND_HALF_DOWN``
+   * - 6
+     - ``ROUND_HALF_EVEN``
+     - ``ROUND_UP``
+   * - 7
+     - ``ROUND_HALF_EVEN``
+     - ``ROUND_05UP``
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +100,13 @@ half-even in every mode. The radicand ``c x 10^e`` is written as
 31 or 32 digits. The integer square root ``r`` of ``s`` then has exactly 16
 digits, and ``s - r^2`` is its remainder. A zero remainder is an exact
 result, whose trailing zeros are removed until the exponent reaches
-``floor(e/2)``. Otherwise the result is inexact and is rounded in the
-requested mode: up toward positive infinity, down toward zero or negative
-infinity, and in both nearest modes up when the remainder exceeds ``r``.
-A root is never halfway between two 16-digit numbers, because
-``(r + 1/2)^2`` is not an integer, so the two nearest modes always agree.
+``floor(e/2)``. Otherwise the result is inexact and is rounded in the mode
+that the table above gives: up toward positive infinity and in round-up,
+down toward zero or negative infinity, up in round-05up when the last
+digit of ``r`` is 0 or 5 and down otherwise, and in the three nearest
+modes (half-even, half-up and half-down) up when the remainder exceeds
+``r``. A root is never halfway between two 16-digit numbers, because
+``(r + 1/2)^2`` is not an integer, so the three nearest modes always agree.
 
 Every root of a decimal64 number lies between 1E-199 and 1E+193, so a
 square root never overflows, underflows or needs the clamp. Special

@@ -104,15 +104,15 @@ loads the read word into ``answer`` and raises ``acknowledge``.
 ``acknowledge`` falls once the synchronized request is low.
 
 The ring half sees ``acknowledge`` through ``u_acknowledge_sync``. In the
-first cycle that it is high, the answer is loaded into the read-back
-register and ``request`` falls. The status word's bit 5 is inserted there
-from ``overrun``. Each bundle is stable from before its line rises until
-the other end has seen the line, so neither bundle needs a reset or a
-synchronizer.
+first cycle that it is high, the answer to a table read or status request
+is loaded into the read-back register, and ``request`` falls. The status
+word's bit 5 is inserted there from ``overrun``. Each bundle is stable
+from before its line rises until the other end has seen the line, so
+neither bundle needs a reset or a synchronizer.
 
-Each table or status request clears ``readback_valid``, and the answer
-sets it again. A request lost to an overrun also clears it and sets
-``request_lost``, which stops the answer to the request before it from
+Each table read request or status request clears ``readback_valid``, and
+its answer sets it again. A request lost to an overrun also clears it and
+sets ``request_lost``, which stops the answer to the request before it from
 setting the flag, because the register would not hold the answer to the
 latest request.
 
