@@ -135,15 +135,15 @@ function-check-single_issue: eco-tree
 # synthesis copies one at a time (the jobs below share them), then the function
 # checks of the releases, the grade and the derivatives beside their flows through
 # placement, then the equivalence of the placed netlists of release 1.0 and the
-# derivatives, and the early runs. Release 1.6's ECO needs release 1.5's routed
-# database, so CI runs only its function checks.
+# derivatives, and the early runs. The ECOs of releases 1.6 and 1.7 need release
+# 1.5's routed database, so CI runs only their function checks.
 ci:
 	$(MAKE) --no-print-directory model-check rounding-model-check unit-tests
 	$(MAKE) --no-print-directory eco-tree grade-1ghz-grade-tree grade-compact-grade-tree grade-lowpower-grade-tree \
-		grade-widemem-grade-tree rounding-tree
+		grade-widemem-grade-tree rounding-tree ordering-tree
 	$(MAKE) --no-print-directory -j 12 function-check function-check-single_issue function-check-1ghz function-check-compact \
-		function-check-lowpower function-check-widemem function-check-rounding ci-flow grade-1ghz-ci-flow grade-compact-ci-flow \
-		grade-lowpower-ci-flow grade-widemem-ci-flow
+		function-check-lowpower function-check-widemem function-check-rounding function-check-ordering ci-flow \
+		grade-1ghz-ci-flow grade-compact-ci-flow grade-lowpower-ci-flow grade-widemem-ci-flow
 	$(MAKE) --no-print-directory -j 4 equiv grade-compact-equiv grade-lowpower-equiv grade-widemem-equiv early grade-1ghz-early \
 		grade-compact-early grade-lowpower-early grade-widemem-early
 
@@ -153,14 +153,15 @@ include tools/equiv.mk
 include tools/sim.mk
 include eco/single_issue/rules.mk
 include eco/rounding/rules.mk
+include eco/ordering/rules.mk
 include grade/rules.mk
 include flow/handoff.mk
 
-# every configuration, one whole sign-off run at a time, release 1.6 last on
-# release 1.5's routed database. Releases 1.0 to 1.6 must also rebuild their
-# hand-off sets exactly as runs 15, 20, 25, 28, 33 and 36 released them; each
-# GDS carries the date of its merge, so its routed DEF is compared instead.
-# Any failure fails the target.
+# every configuration, one whole sign-off run at a time, releases 1.6 and 1.7
+# last on release 1.5's routed database. Releases 1.0 to 1.6 must also rebuild
+# their hand-off sets exactly as runs 15, 20, 25, 28, 33 and 36 released them;
+# each GDS carries the date of its merge, so its routed DEF is compared
+# instead. Release 1.7 writes its set. Any failure fails the target.
 RELEASE_1_0_DEF_SHA256 := 16b2c1d1e777cedc16df0837662ca141961a77b3b035cca0aba690ffca61a26a
 RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
 # recorded by a rebuild of release 1.2's commit, whose GDS equals run 20's with
@@ -196,5 +197,7 @@ signoff:
 	$(call release_signoff,1.4,signoff-lowpower,handoff-1.4,build/grade-lowpower/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_4_DEF_SHA256),28)
 	$(call release_signoff,1.5,signoff-widemem,handoff-1.5,build/grade-widemem/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_5_DEF_SHA256),33)
 	$(call release_signoff,1.6,signoff-rounding,handoff-1.6,build/grade-widemem/results/asap7/ddsu/rounding/6_final.def,$(RELEASE_1_6_DEF_SHA256),36)
+	$(TOP_MAKE) signoff-ordering || echo "release 1.7" >> $(SIGNOFF_FAILURES)
+	$(TOP_MAKE) handoff-1.7 || echo "release 1.7: hand-off set" >> $(SIGNOFF_FAILURES)
 	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 

@@ -1,0 +1,14 @@
+--- a/rtl/ddsu_iter.v
++++ b/rtl/ddsu_iter.v
+@@ -790,8 +790,10 @@
+             slot_release <= 2'b00;
+         end else begin
+             slot_release <= release_now;
+-            if (unp_valid && !active[~unp_slot]) begin
++            if (unp_valid && (!active[~unp_slot] || release_now[~unp_slot])) begin
+                 older <= unp_slot;
++            end else if (release_now[older]) begin
++                older <= ~older;
+             end
+             for (i = 0; i < 2; i = i + 1) begin
+                 if (unpack_write[i]) begin
