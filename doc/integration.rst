@@ -16,10 +16,10 @@ Hand-off set
 ------------
 
 ``make signoff`` from a clean checkout signs off every release and writes
-the sets of releases 1.0 to 1.5 into ``build/handoff-1.0/``,
+the sets of releases 1.0 to 1.7 into ``build/handoff-1.0/``,
 ``build/handoff/`` (release 1.1) and ``build/handoff-1.2/`` to
-``build/handoff-1.5/``, which it compares with the sets that runs 15, 20,
-25, 28 and 33 released (Releases, below). Each copies what the flow and its views stage made from
+``build/handoff-1.7/``, and compares those of releases 1.0 to 1.6 with the
+sets that runs 15, 20, 25, 28, 33 and 36 released (Releases, below). Each copies what the flow and its views stage made from
 that release's signed-off database and adds nothing of its own but the
 manifest. It refuses to write the set unless the sign-off
 report of the same build exists, is newer than the GDS and judged exactly
@@ -101,6 +101,11 @@ Releases
      - ``make handoff-1.6`` into ``build/handoff-1.6/``, from the routed
        database of the release 1.6 ECO, which is release 1.5's database
        with the rounding modes 5 to 7 made in metal, with constraint files
+       that stand alone and release 1.5's slice placement script
+   * - 1.7
+     - ``make handoff-1.7`` into ``build/handoff-1.7/``, from the routed
+       database of the release 1.7 ECO, which is release 1.6's database
+       with the select stage's age mended in metal, with constraint files
        that stand alone and release 1.5's slice placement script
 
 The manifest of each set gives the commit it was built from and the
@@ -622,6 +627,45 @@ release 1.5), within the 1.1 mA for which the parent's feed was derived.
 The clock insertion, skew and SRAM clock pins, the hold slack and the scan
 chains are release 1.5's, and the estimate with the unit idle is 9.2 mW
 as for release 1.5 (9.232 against 9.231 mW, run 35's build).
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the select stage's age register mended
+(doc/plan.rst, Select-stage age). When both slots wait for the select
+stage, the operation accepted first is now granted first, so two
+operations of the same kind leave in the order they were accepted and no
+operation can be passed without bound (doc/interface.rst, Ordering).
+Ports, encodings, flags, the ring, the control and status registers, the
+seed image and the cycle figures (lone divide 39 cycles, square root 54,
+loaded interval 18.45, single issue 34) are release 1.6's.
+
+Releases 1.0 to 1.6 set the age only when an operation enters beside an
+empty slot. After the older operation releases its slot, the next
+operation taken into that slot is granted ahead of the one still held.
+When the result port stalls long enough that both slots wait for their
+multiply-backs, the younger operation leaves first, and under a steady
+stream with ``res_ready`` rarely high one operation can wait for as long
+as the traffic lasts. Their sets stay in the hand-off with this fault. A
+parent that stalls ``res_ready`` should take release 1.7, or run releases
+1.1 to 1.6 with single issue set (control bit 1), which holds one
+operation at a time at the cost of the 34-cycle interval.
+
+The change is made in metal on release 1.6's routed database, so nothing
+changes at the pins, and the sign-off command's frozen check finds ports,
+placement, base layers, pins, pin order and outline equal to release
+1.6's routed DEF. Metal changes on M1 to M7 for six nets, where two spare
+NAND2 cells join the logic. The netlist, GDS, LEF, parasitics and timing
+models replace release 1.6's, and the hand-off constraints, written again
+from the ECO's routed tree, are identical to release 1.6's.
+
+For the parent release 1.7 differs from release 1.6 in power alone:
+12.671 mW on the workload at SS against 12.660 mW (run 37; an estimate on
+the SRAMs' typical-only view). Setup (+27.1 ps at SS) and hold (+15.6 ps
+at FF), the clock insertion, skew and SRAM clock pins, the drop (``VDD``
+0.41%, ``VSS`` 0.44%) and the strap-end currents (at most 0.85 mA on
+``VDD`` and 1.03 mA on ``VSS``) are release 1.6's figures, and the scan
+chains are unchanged.
 
 Footprint and keep-outs
 -----------------------

@@ -301,14 +301,15 @@ Ordering
 
 The unit holds two operations in iteration at a time. Results leave in
 completion order, each with its tag, so a later operation can return before
-an earlier one (a divide accepted behind a square root, for example). When
+an earlier one (a divide accepted behind a square root, for example). Two
+operations of the same kind leave in the order they were accepted, and when
 two operations complete in the same cycle, the one accepted first leaves
-first. ``iss_ready`` is low while both slots are held, and with single issue
-set it is low while either slot is held. A slot is released
-when its operation leaves the iteration, so under back-pressure the
-two-entry result buffer and the post-processing pipeline fill, both slots
-stay held and ``iss_ready`` stays low. No operation or result is ever
-dropped.
+first. Both rules hold from release 1.7 (doc/integration.rst, Release 1.7).
+``iss_ready`` is low while both slots are held, and with single issue set
+it is low while either slot is held. A slot is released when its operation
+leaves the iteration, so under back-pressure the two-entry result buffer
+and the post-processing pipeline fill, both slots stay held and
+``iss_ready`` stays low. No operation or result is ever dropped.
 
 Resets
 ------
@@ -597,7 +598,11 @@ Requests that meet
      - release
    * - two operations complete in one cycle
      - the one accepted first leaves first
-     - 1.0, 1.1
+     - 1.7
+   * - two operations of the same kind in flight, ``res_ready`` low for any
+       time
+     - they leave in the order they were accepted
+     - 1.7
    * - seed read and ring table access in one cycle
      - the seed read goes first; the ring access waits while seed reads use
        the SRAMs, at most two cycles, and still completes within the

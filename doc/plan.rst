@@ -1495,3 +1495,87 @@ are fed along the M5 straps from the row below. It runs in the ECO stage
 before detailed routing; it changes metal only, and the feed points, the
 M9 straps and every cell stay. Over the east SRAM alone the change only
 moves the excess to the end at x = 102.60 um.
+
+Select-stage age
+----------------
+
+Release 1.7 is release 1.6 with the select stage's age register mended, so
+that when both slots wait for the select stage the operation accepted
+first is granted first (doc/plan/schedule.rst). Release 1.6's base layers
+are kept, and the change is made in metal on release 1.5's spare cells, on
+release 1.6's routed database. Nothing changes at the pins, in the ring or
+in the seed image, and the lone latencies (39 and 54 cycles), the loaded
+interval of 18.45 cycles and the single-issue interval of 34 stay. The RTL
+is release 1.6's patched copy with one more patch
+(``eco/ordering/rtl.patch``), applied by make to
+``build/eco/ordering/tree``; the reason for a change after freeze is a
+fault in the released function. The bench is release 1.1's with one more
+test (``eco/ordering/bench.patch``), which follows the back-pressure run
+of seed 2 (``+ordering``). The limits are
+``signoff/ddsu_rounding.limits.toml``, release 1.6's. The files are in
+``eco/ordering``, and the stages run in release 1.5's flow (``make
+eco-ordering``, ``make signoff-ordering``, ``make handoff-1.7``).
+
+Age rule
+~~~~~~~~
+
+``older`` names the slot whose operation was accepted first. It is
+written at each edge as the table gives, in order of priority, and set
+to slot 0 by the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - in the cycle before the edge
+     - ``older`` after the edge
+   * - an operation enters slot ``s`` while the other slot is empty or is
+       released in the same cycle
+     - ``s``
+   * - the multiply-back of slot ``older`` issues its last pass
+       (``release_now[older]``)
+     - the other slot
+   * - otherwise
+     - unchanged
+
+An operation that enters the slot that the older one has left is younger
+than the one still held, so after a release the age always names the slot
+that was not released. That is also true when the younger slot releases
+first (a divide accepted behind a square root), since the age then
+already names the other slot. Whenever one slot is held, ``older`` names
+it, so the first row's release term changes nothing in any state that the
+unit reaches; it keeps the table exact in every state, which the ECO's
+check and the equivalence run compare.
+
+ECO
+~~~
+
+Synthesis wrote the age register's input as one ``AO32``: the entering
+slot where the other is free, or the held age where no operation enters.
+The held age enters on one pin, from an inverter on the register's QN.
+With ``R`` the last pass of a multiply-back and ``select_slot`` its slot,
+the mended hold term is ``R ? ~select_slot : older``, which is the release
+of slot 0, or the held age without a release of slot 1. Both release
+terms exist in complement (``OR4x1`` outputs that feed the
+``slot_release`` registers), so two NAND2 spares make the term:
+``NAND2(no release of slot 0, NAND2(older, no release of slot 1))``.
+
+``eco/ordering/eco.tcl`` runs on release 1.6's routed database. It finds
+the registers by their RTL names and every net that it reuses by its
+logic function over the twelve registers of the age rule (``older``, the
+core reset's stage, ``unp_valid``, ``unp_slot``, ``active``, and the
+select stage's valid, last, slot and kind), evaluated for all 4,096
+combinations from the cells' Liberty functions. It stops unless the
+register's input is the released rule, unless the held age enters on
+exactly one pin of a gate that drives only that input, and unless the
+input it leaves is the mended rule. No cell is placed, moved or resized;
+the two spares are used as placed, with their tie connections removed,
+and only the six changed nets are routed again.
+
+The new term adds two gates to paths with room to spare. On the flow's
+extraction of the routed ECO (run 37), setup into ``older`` keeps
++532.1 ps at SS, the new path from the select stage has +685.0 ps, and
+hold into its D input is +48.0 ps at FF against release 1.6's +47.8 ps.
+On sign-off's parasitics the design's worst setup path stays the
+rounding decision, +27.1 ps at SS, and the worst hold slack stays +15.6 ps
+at FF.
