@@ -74,6 +74,25 @@ ddsu_lowpower,setup_slack_ns,0.032933
 ddsu_lowpower,synth_cells,25001
 ddsu_lowpower,timed_endpoints,18122
 ddsu_lowpower,wire_length_um,201603
+ddsu_ordering,bench_divide_interval_cycles,18.45
+ddsu_ordering,bench_divide_latency_cycles,39
+ddsu_ordering,bench_single_issue_interval_cycles,34
+ddsu_ordering,bench_sqrt_latency_cycles,54
+ddsu_ordering,bench_workload_end_ns,57026.8
+ddsu_ordering,bench_workload_start_ns,54423.7
+ddsu_ordering,cell_area_um2,4274.71
+ddsu_ordering,core_area_um2,12308.4
+ddsu_ordering,die_area_um2,12802.4
+ddsu_ordering,excepted_endpoints,864
+ddsu_ordering,exceptions,38
+ddsu_ordering,hold_slack_ns,0.01563
+ddsu_ordering,max_delays_ns,1.111
+ddsu_ordering,period_ns,1.111
+ddsu_ordering,power_mw,12.6712
+ddsu_ordering,setup_slack_ns,0.027084
+ddsu_ordering,synth_cells,25502
+ddsu_ordering,timed_endpoints,18364
+ddsu_ordering,wire_length_um,176312
 ddsu_rounding,bench_divide_interval_cycles,18.45
 ddsu_rounding,bench_divide_latency_cycles,39
 ddsu_rounding,bench_single_issue_interval_cycles,34

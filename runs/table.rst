@@ -381,3 +381,13 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802; 11,467
      - r36-release.rst
+   * - 37
+     - 62b24c0
+     - release 1.7's ECO on release 1.6's routed database (two NAND2 spares on the age register's hold term, six nets routed again), then make signoff-ordering with --record: PASS (30 checks, the planted release 1.6 rule caught) and every own check, 12.671 mW; a first run failed on the bench's thirteenth run alone
+     - +27.1
+     - 0
+     - +15.6
+     - 6 nets routed again
+     - 0, 0
+     - 12,802
+     - r37-ordering.rst
