@@ -109,7 +109,10 @@ Releases
        that stand alone and release 1.5's slice placement script
 
 The manifest of each set gives the commit it was built from and the
-verdict of the sign-off run that judged its GDS.
+verdict of the sign-off run that judged its GDS. The sets of releases 1.0
+to 1.6 keep the select stage's age fault that release 1.7 mends, so under
+a stalled result port two operations of one kind can leave out of
+acceptance order (Release 1.7, below).
 
 Constraints of each set
 ~~~~~~~~~~~~~~~~~~~~~~~
