@@ -165,5 +165,12 @@ the same 32 idle cycles as release 1.6 (57,071.2 to 57,106.8 ns), of
 which 6.000 mW is the limits' allowance for the two SRAMs and 0.883 mW the
 clock group; release 1.6 gave 9.232 mW on run 35's build.
 
+The test's fourteen divides are the first inexact mode-0 divides of two
+16-digit operands in the workload vectors, moved to exponent 0 with their
+quotients' exponents moved to match; the model gives each moved answer
+exactly. Its check that the divides of edges 225 and 424 are in flight
+together is indirect: the later one must be accepted before the earlier
+one offers its result. No mutant draw beyond sign-off's seed was made.
+
 Excerpts: ``runs/r37-signoff.txt``. Layout of the change:
 ``runs/layout-ordering.png``.
