@@ -158,10 +158,10 @@ include grade/rules.mk
 include flow/handoff.mk
 
 # every configuration, one whole sign-off run at a time, releases 1.6 and 1.7
-# last on release 1.5's routed database. Releases 1.0 to 1.6 must also rebuild
-# their hand-off sets exactly as runs 15, 20, 25, 28, 33 and 36 released them;
+# last on release 1.5's routed database. Each release must also rebuild its
+# hand-off set exactly as runs 15, 20, 25, 28, 33, 36 and 39 released them;
 # each GDS carries the date of its merge, so its routed DEF is compared
-# instead. Release 1.7 writes its set. Any failure fails the target.
+# instead. Any failure fails the target.
 RELEASE_1_0_DEF_SHA256 := 16b2c1d1e777cedc16df0837662ca141961a77b3b035cca0aba690ffca61a26a
 RELEASE_1_1_DEF_SHA256 := 58328996d175eb8cd874f6b5ce69dd6351137be327a0a770f9b025ee4498be77
 # recorded by a rebuild of release 1.2's commit, whose GDS equals run 20's with
@@ -176,6 +176,9 @@ RELEASE_1_4_DEF_SHA256 := 40d7e7f9a0480e4efebd033f30807c5e99b2a828acc03d03ec8669
 RELEASE_1_5_DEF_SHA256 := 0aa84fe39f28ce71a82f1c683e30616e137fbd37eadb636ec01ee6cfe1482705
 # recorded by run 36, the release run of release 1.6 (runs/r36-release.rst)
 RELEASE_1_6_DEF_SHA256 := 927ba4ad903b63f762559b7608abb1e937fdb1dc91f2c9da5f5cf8395770fafc
+# recorded by runs 37 and 38, whose routed DEFs of release 1.7 are equal, and
+# released by run 39 (runs/r38-release.rst)
+RELEASE_1_7_DEF_SHA256 := c52f186fb5e824c39a27721a7c3249a45d6a7e225076bdf91f0cd94cfb539cb1
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failed.txt
 TOP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -197,7 +200,6 @@ signoff:
 	$(call release_signoff,1.4,signoff-lowpower,handoff-1.4,build/grade-lowpower/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_4_DEF_SHA256),28)
 	$(call release_signoff,1.5,signoff-widemem,handoff-1.5,build/grade-widemem/results/asap7/ddsu/eco/6_final.def,$(RELEASE_1_5_DEF_SHA256),33)
 	$(call release_signoff,1.6,signoff-rounding,handoff-1.6,build/grade-widemem/results/asap7/ddsu/rounding/6_final.def,$(RELEASE_1_6_DEF_SHA256),36)
-	$(TOP_MAKE) signoff-ordering || echo "release 1.7" >> $(SIGNOFF_FAILURES)
-	$(TOP_MAKE) handoff-1.7 || echo "release 1.7: hand-off set" >> $(SIGNOFF_FAILURES)
+	$(call release_signoff,1.7,signoff-ordering,handoff-1.7,build/grade-widemem/results/asap7/ddsu/ordering/6_final.def,$(RELEASE_1_7_DEF_SHA256),39)
 	if [ -f $(SIGNOFF_FAILURES) ]; then echo "sign-off failed:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 
