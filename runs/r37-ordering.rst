@@ -122,9 +122,9 @@ reachable state (doc/plan.rst, Select-stage age).
    * - setup from the select stage into ``older`` (ps)
      - no path
      - +692.7
-   * - hold into ``older``'s D at FF (ps)
-     - +47.8 (flow's extraction)
-     - +47.6
+   * - setup into ``older``, hold into its D at FF (ps)
+     - +535.3, +47.5
+     - +535.4, +47.6
    * - drop, VDD and VSS (%)
      - 0.41, 0.44
      - 0.41, 0.44
@@ -150,10 +150,9 @@ reachable state (doc/plan.rst, Select-stage age).
      - 0, 0
      - 0, 0
 
-The paths at the age register are timed on sign-off's parasitics of run
-37 (``eco/ordering/paths.tcl``, one corner a session); release 1.6's hold
-figure is the flow's extraction, since its sign-off parasitics were not
-rebuilt here. The workload run's power rose by 0.011 mW, in switching
+The paths at the age register are timed on sign-off's parasitics
+(``eco/ordering/paths.tcl``, one corner a session): release 1.7's from run
+37, release 1.6's from its sign-off in run 38. The workload run's power rose by 0.011 mW, in switching
 and combinational power, with the same window and the same SRAM edges.
 The synthesized netlist of the patched RTL, which sign-off reads as
 ``files.synth``, has 25,502 cells; it is not the ECO's netlist.

@@ -391,3 +391,23 @@ beyond those that stock blocks break. Area is the die.
      - 0, 0
      - 12,802
      - r37-ordering.rst
+   * - 38
+     - b1fe07c
+     - release 1.7: make signoff with --release for all eight configurations on a clean clone, 107 minutes; releases 1.0 to 1.6 PASS with their sets equal to their manifests, release 1.7 FAIL on its record check alone (its rows were committed later)
+     - +31.6, +31.6, +30.5, +48.1, +32.9, +30.0, +27.1, +27.1
+     - 0
+     - +17.1, +17.3, +16.9, +13.0, +12.5, +15.6, +15.6, +15.6
+     - as runs 11, 17, 24, 27, 32, 34 and 37
+     - 0, 0
+     - 12,802; 11,467
+     - r38-release.rst
+   * - 39
+     - bb79b38
+     - release 1.7: make signoff-ordering with --release on run 38's build, PASS (31 checks); make handoff-1.7
+     - +27.1
+     - 0
+     - +15.6
+     - as run 37
+     - 0, 0
+     - 12,802
+     - r38-release.rst
