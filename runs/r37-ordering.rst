@@ -171,5 +171,18 @@ exactly. Its check that the divides of edges 225 and 424 are in flight
 together is indirect: the later one must be accepted before the earlier
 one offers its result. No mutant draw beyond sign-off's seed was made.
 
+After the release runs, ``signoff run signoff/ddsu_ordering.toml --only
+mutants`` at seeds 2, 3 and 4 passed each draw (29 of 30 and 20 of 20, 29
+of 30 and 19 of 20, 28 of 30 and 17 of 20). Seed 4 put
+two mutants on the changed line, ``'!active[~unp_slot] ||
+release_now[~unp_slot]'`` stuck at 1 and ``active[~unp_slot]`` stuck at 0,
+both caught by the workload run. The survivors are those of release 1.0 at
+the same seeds (the top column total's bit 4, ``trailing_zeros``'s default,
+``lead_b``'s digit test, the top group's borrow, ``unit_enable``'s AND,
+``back_valid``'s reset and a transfer starting while busy), and at seed 4
+the wide-memory seed unit's ``write_pending & lookup_valid`` stuck at 0,
+which drops a pending table write when a lookup takes its cycle;
+``make unit-seed-widemem`` failed on that mutant with 1,867 mismatches.
+
 Excerpts: ``runs/r37-signoff.txt``. Layout of the change:
 ``runs/layout-ordering.png``.
