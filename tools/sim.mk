@@ -44,13 +44,9 @@ endef
 unit-iter:
 	$(call iter_replay,$(UNIT_DIR)/iter,rtl,entry)
 
-# release 1.7's iteration unit, patched on a copy of the frozen RTL
-unit-iter-ordering:
-	rm -rf $(UNIT_DIR)/iter-ordering/rtl
-	mkdir -p $(UNIT_DIR)/iter-ordering
-	cp -r rtl $(UNIT_DIR)/iter-ordering/rtl
-	cd $(UNIT_DIR)/iter-ordering && patch -p1 -s --no-backup-if-mismatch < $(CURDIR)/eco/ordering/rtl.patch
-	$(call iter_replay,$(UNIT_DIR)/iter-ordering,$(UNIT_DIR)/iter-ordering/rtl,accepted)
+# release 1.7's iteration unit, from its patched copy
+unit-iter-ordering: ordering-tree
+	$(call iter_replay,$(UNIT_DIR)/iter-ordering,$(OR_TREE)/rtl,accepted)
 
 unit-mul:
 	mkdir -p $(UNIT_DIR)/mul
