@@ -178,8 +178,8 @@ of a unit test vector file back to back, as the unit testbench
 (``tests/units/iter_tb.sv``) offers them, and prints the mean interval from
 the first to the last result and the latency of the last divide and square
 root. The unit testbench gave the same figures for every ``k`` on
-release 1.7's ``ddsu_iter``, the copy that ``make unit-iter-ordering``
-patches:
+release 1.7's ``ddsu_iter``, the patched copy that ``make unit-iter-ordering``
+runs:
 
 .. list-table::
    :header-rows: 1
